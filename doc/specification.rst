@@ -1,0 +1,244 @@
+Scrub engine specification
+==========================
+
+The scrub engine checks a declustered 48-drive RAID array while it is read. A permutation map
+scatters ten-member stripes (eight data members, P and Q) over the drives, and the drives' reads come
+back on the lanes in drive order. We fold every 512-byte sector to a 128-bit signature, scale it by
+its member's P and Q coefficients, and accumulate the products per stripe-sector in 2,048 open
+entries spread over eight banks. When an entry has all ten members, both sums must be zero. The
+ports, registers and their cycle-level behaviour are in the interface document; this document
+describes how the block is built.
+
+The block is one flat level, ``scrub_engine``, in ASAP7 at 1.4 GHz, with the SRAM macros of the kit.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - Unit
+     - Copies
+     - Content
+   * - ``lane``
+     - LANES
+     - Input registers at the pins, fold, 12 contexts, close queue (8), update queue (12), map
+       lookup requests, multiply and hash, ready register
+   * - ``map_lookup``
+     - 1
+     - Two 256x64 map memories, one arbiter per memory for the lanes and the register port
+   * - ``crossbar``
+     - 1
+     - Lane-side buffers, one round-robin arbiter per bank
+   * - ``bank``
+     - 8
+     - 256x128 P, 256x128 Q and 256x32 state memories, read, merge and write pipeline, retire
+       and zero test, initialization, flush and ageing walk, report slot
+   * - ``report``
+     - 1
+     - Round-robin over the banks' report slots, report queue, output skid buffer
+   * - ``csr``
+     - 1
+     - Register handshake on both clocks, register file, counters and sticky status
+   * - ``control``
+     - 1
+     - Sequencing of initialization, clear and flush
+   * - ``reset_sync``, ``reset_tree``
+     - 2, 1
+     - Reset synchronizers of both domains, pipelined core reset tree
+   * - ``clock_gate``, ``sync_bit``, ``sram_*``
+     -
+     - Wrappers for the kit's clock gate, the two-flop synchronizer and the macros
+
+Lane
+~~~~
+
+A lane runs one beat a cycle through these stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Stage
+     - Work
+   * - input
+     - ``lane_valid`` qualified by ``lane_ready``, the beat and its tag, registered at the pins.
+       The data registers sit behind a leaf clock gate enabled by the qualified valid.
+   * - fold 1
+     - ``g0 + alpha g1 + alpha^2 g2 + alpha^3 g3`` over the four 16-byte groups; tag decode, lane
+       and context check, ``chunk / 40`` and ``chunk mod 40`` (first half)
+   * - fold 2
+     - Multiply by alpha^(4b) for beat b; the context decision (open, accept, drop, close, lookup)
+       against the context's control state, decoded to a one-hot write enable
+   * - context
+     - Context c loads the term at beat 0 and XORs it at beats 1 to 7, under its own enable
+   * - close
+     - At beat 7 the 12:1 select takes the finished signature into the close queue
+   * - queue head
+     - Waits for the context's map entry, then moves to the update queue
+   * - coefficient
+     - Reads the update queue, selects the P and Q coefficients and computes the hash
+   * - multiply
+     - Byte-wise GF(2^8) products, registered towards the crossbar
+
+The context update is the only one-cycle loop. Each context XORs its own copy of the term under a
+one-hot enable that was decoded a stage earlier, so the 12:1 select stays out of the loop and feeds
+only the queue.
+
+Each context keeps ``open``, the expected beat, the sector, the chunk's period, the kept row, the
+kept map entry with its valid bit, and a lookup-outstanding bit. A lookup request
+``{drive, row, context}`` waits in a per-context pending bit until the lane's request register can
+send it to ``map_lookup``. The reply ``{context, entry}`` writes the context's entry and every close
+queue entry of that context that is still waiting. A context has one lookup outstanding at most, and
+the close queue keeps sectors in order, so a reply always belongs to the waiting closes of its
+context.
+
+The period and row come from a constant division by 40, pipelined over fold 1 and fold 2. The
+plan's incremental divider was dropped, because the pipelined divider is small and has no busy
+case.
+
+``lane_ready`` is a register loaded with ``count < 3`` of the close queue and not ``hold``. The
+compare sits right before it. The register ``ready_prev`` holds the previous cycle's
+``lane_ready``, so that B0 can move the qualifier of the input stage from ``lane_ready`` to
+``ready_prev``.
+
+Map lookup
+~~~~~~~~~~
+
+Each memory has its own arbiter over the lanes' requests for it (``drive[0]``) and the register
+port. A request takes the word address ``row * 6 + drive[5:3]``, the memory reads it, and the field
+``drive[2:1]`` returns to the lane two registers later. Requests and replies are pipelined both
+ways, so no path crosses the die in one cycle. A register write goes through two staging registers,
+because the memories have no write mask, and raises ``map_invalidate`` to all lanes for two cycles.
+
+Crossbar
+~~~~~~~~
+
+Each lane has a small buffer on the lane side. Each bank has a round-robin arbiter over the lanes
+whose head update is for it, and a credit count of the bank's input buffer, so a grant never waits
+for an answer from the bank in the same cycle. An update is 290 bits: bank, address, tag and the P
+and Q products.
+
+Bank
+~~~~
+
+A bank owns one address range of the hash, with a P, a Q and a state memory. The memories are
+single-port. The bank reads an entry, registers the read data, and writes the result in a later
+cycle. An update to the entry that is being written is merged into the write (products XORed,
+counts added), so members of one stripe-sector that arrive together cost one cycle each, while a
+different entry waits for the port.
+
+The state word is ``{touched, count[3:0], tag[22:0]}``, count 0 meaning free. The bank reports
+through a slot that the report unit empties. An operation that may report (an update, a walk step,
+a flush step) starts only when the report slot will have room for it, so a retiring bank never
+finds it full.
+
+Initialization, clear and flush are levels from ``control``: ``clear`` writes all 256 state words
+free and discards the bank's input, ``flush`` reads every state word and reports each open entry as
+incomplete. The ageing walk uses cycles in which the port is free.
+
+Report and registers
+~~~~~~~~~~~~~~~~~~~~
+
+The report unit takes the banks' slots round-robin into a queue of eight and offers the head
+through a skid buffer, so ``rpt_ready`` only enters a register. Each report that enters the queue
+passes its ``{kind, p, q}`` to the register ``LAST_REPORT`` beside ``STATUS``, and ``STATUS`` is set
+from that register. B0 adds its sticky bit there.
+
+The register handshake is synchronized with two flops each way. The ``clk_csr`` side registers the
+request, address and data at the pins, the core side samples the held address and data after the
+synchronized request, and the read data crosses back held stable while ``csr_ack`` is high.
+
+Clocks
+------
+
+``clk_core`` enters at the middle of the west edge and runs east along the macro row. The first
+level of the tree has one clock gate per lane, one per bank and one for the shared logic (map lookup,
+crossbar, report, registers and control). A small ungated branch holds the synchronizers, the reset
+tree, ``lane_ready`` and ``ready_prev``, the lane input valid registers, the input data leaf gates
+and every first-level enable register. Finer gates sit on the contexts, the queues and the pipeline
+registers.
+
+No gate is held enabled. Every first-level enable is a register loaded with the core reset and the
+unit's own work for the next cycle:
+
+* lane: the qualified ``lane_valid`` at the pins, any beat in the pipeline, a non-empty close or
+  update queue, an update on offer, a lookup outstanding or pending, ``hold`` or ``discard``, a
+  change of the ready compare, and ``map_invalidate``;
+* bank: an update on offer from the crossbar, any operation in its pipeline, a full report slot,
+  a walk step due, and ``clear`` or ``flush``;
+* shared logic: any lane or bank not idle, a register request, a running sequence in ``control``,
+  and a non-empty report path.
+
+The rules that keep gated units from missing anything follow from this. A unit behind a gate
+offers ``ready`` only while its enable register is set, and its enable includes every ``valid``
+offered to it, so an update waits for one cycle at most after the unit has been idle. Controls
+into a gated unit are levels, or pulses of two cycles that the unit's enable includes. The shared
+gate is open whenever a lane or bank is busy, so their events always find it open.
+
+``clk_csr`` has one domain of a few hundred flops with no gate.
+
+The macros are clocked with their bank's registers and count in the 60 ps skew. Their 50 ps hold at
+the fast corner is met with delay cells on the inputs that need them.
+
+Resets and test
+---------------
+
+Each reset has a synchronizer in its own domain (asynchronous assertion, release after two flops).
+In test mode (``scan_mode`` = 1) the synchronizer output follows the reset pin, so the tester
+controls reset. The core reset then runs through a pipelined tree of three stages. ``lane_ready``
+and ``ready_prev`` take their reset from the first stage, the rest of the engine from the third.
+Datapath registers have no reset.
+
+Scan is full scan with the kit's scan flop ``SDFHx*`` (output QN only). There are 15 chains in
+``clk_core``, balanced within 5%, and one chain in ``clk_csr``. The synchronizer flops stay off
+the chains, because the kit's scan flop has no asynchronous reset. No chain crosses a domain or ends
+on a synchronizer's first stage. Clock gates take ``scan_en`` on their test pin.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 20 48
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - ``fakeram_256x128``
+     - 16
+     - 16.72 x 84.0
+     - P and Q signatures, one each per bank
+   * - ``fakeram7_256x32``
+     - 8
+     - 8.36 x 42.0
+     - Entry state, one per bank
+   * - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.0
+     - Stripe map
+
+Macro area is 26,685 um2. The kit gives one typical view, with the read data 218 ps after the clock
+and 50 ps setup and hold, which we time with a 10% derate. Figures that rest on it are estimates.
+The kit's simulation model ORs a write into the old word, so the testbench uses its own model with
+the same ports.
+
+Timing budget
+-------------
+
+At the slow corner a stage has 714 ps less 20 ps of uncertainty, up to 60 ps of skew, about 85 ps
+of clock to output and 25 ps of setup of an LVT scan flop, and the 5% derate, which leaves about
+500 ps of logic and wire. The bank's read path has 714 - 20 - 240 (derated read) - 55 (macro setup
+with derate) = about 400 ps, so the bank registers its read data and writes a cycle later.
+
+Lane inputs arrive 290 ps after the clock and go straight into registers at the pins. ``lane_ready``
+and the report outputs are driven straight from registers near the pins, and ``rpt_ready`` goes into
+the skid buffer's register.
+
+Throughput is one beat per lane per cycle, 89.6 GB/s per lane and 358 GB/s at four lanes. On average
+a lane closes a sector every eight cycles, so the banks see 0.5 updates a cycle against a capacity of
+eight. The ten members of a stripe-sector all go to one bank, and with the lanes in step a burst of
+closes can reach one bank together. The update queue of twelve holds such a burst, so the close
+queue keeps draining and ``lane_ready`` stays high.
