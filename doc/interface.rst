@@ -369,7 +369,8 @@ request may start once ``csr_ack`` is low.
 
 The registers live in the core domain. The request crosses with a two-flop synchronizer, the held
 address and data are sampled after it, and the acknowledge crosses back the same way. An access
-takes about two ``clk_csr`` cycles plus four ``clk_core`` cycles, more for a map read.
+takes about 28 ns from ``csr_req`` to ``csr_ack`` (between five and six ``clk_csr`` cycles), and a
+map read about 35 ns.
 
 Registers
 ~~~~~~~~~
@@ -443,8 +444,8 @@ All registers reset to 0 except ``ID``. The map memories are not reset.
 A register write and a hardware update of the same register in the same cycle resolve as follows. In
 ``STATUS`` a bit that hardware sets stays set, whatever the write. A counter written in the same
 cycle as it counts reads 1 afterwards (the write clears it, the event is counted). A clear command
-during a flush stops the flush: the entries not yet flushed are freed without reports. A flush
-command during a clear or a flush is ignored.
+during a flush stops the flush: the entries not yet flushed are freed without reports. A clear
+command during a clear starts it again. A flush command during a clear or a flush is ignored.
 
 Clear and initialization
 ------------------------
@@ -485,8 +486,9 @@ during a reset.
        an access that had not been acknowledged before the reset is performed after it.
    * - ``rst_csr_n``
      - The ``clk_csr`` side of the register handshake
-     - ``csr_ack`` low. An access in flight is abandoned; a write that had reached the core domain
-       has taken effect. The core domain notices the request fall and finishes its side.
+     - ``csr_ack`` low from the first ``clk_csr`` edge of the reset. An access in flight is
+       abandoned; a write that had reached the core domain has taken effect. The core domain
+       notices the request fall and finishes its side.
 
 ``lane_ready`` is reset two stages earlier in the reset tree than the rest of the lane, so no beat
 transfers to lane logic that is in reset. No port accepts a transfer while the logic behind it is in
@@ -499,9 +501,13 @@ Minimum lengths:
   first-level gate opens, one edge after the reset reaches the gate's enable register, which the
   held reset covers. Four cycles leave margin over the one edge that the synchronizer needs.
 * ``rst_csr_n`` low for at least 2 ``clk_csr`` cycles. The ``clk_csr`` side then drops the request
-  towards the core, and the core's acknowledge has fallen (within four ``clk_core`` cycles, well
-  under one ``clk_csr`` cycle) before the ``clk_csr`` side leaves reset, so no stale acknowledge
-  is seen.
+  towards the core, and the core's acknowledge has fallen (within ten ``clk_core`` cycles, 7.1 ns,
+  when a map access was in flight) before the ``clk_csr`` side leaves reset two edges after the
+  release, so no stale acknowledge is seen.
+
+The core reset is also synchronized onto ``clk_csr``. From the moment ``rst_core_n`` falls until one
+``clk_csr`` edge after its synchronized release, the ``clk_csr`` side takes no acknowledge from the
+core, so an access that the reset wiped is performed again rather than acknowledged.
 
 The two resets may be asserted and released in any order and at any time relative to each other and
 to a transfer.
