@@ -1,0 +1,9 @@
+# Functional mode as the flow's steps time it: the shared constraints, scan_en and scan_mode left free
+
+source constraints/func.sdc
+
+# scan_en changes only between shift and capture, while both clocks run at test speed, so the flow
+# gives its paths to scan flops and clock gates two core periods. Sign-off holds it constant in each mode.
+set_multicycle_path -setup 2 -from [get_ports scan_en]
+# Hold stays at the launch edge, as for a single-cycle path
+set_multicycle_path -hold 1 -from [get_ports scan_en]
