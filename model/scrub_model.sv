@@ -329,7 +329,7 @@ package scrub_model;
       return 1;
     endfunction
 
-    // Sequential outcome of one update; returns a message when the stimulus leaves it open
+    // Sequential outcome of one update, with a message when the stimulus leaves it open
     function string apply(update_t update, longint walk_lo, longint walk_hi, longint walk_since);
       int bank;
       int address;
@@ -435,9 +435,6 @@ package scrub_model;
         retired_known = 0;
     endfunction
 
-    function int open_entries();
-      return open_slot.size();
-    endfunction
   endclass
 
   function automatic longint max_time(longint a, longint b);
@@ -482,13 +479,11 @@ package scrub_model;
     bank_world worlds [$];
     string problems [$];
     longint closes;
-    longint reports_seen;
 
     function new(int lane_count);
       bank_world start;
       lanes = lane_count;
       closes = 0;
-      reports_seen = 0;
       foreach (map[m, w])
         map[m][w] = '0;
       start = new();
@@ -578,29 +573,30 @@ package scrub_model;
 
       if (beat_number == 0) begin
         bit outstanding;
+        bit same;
         if (context_state[lane][slot].open) begin
           count_drop(lane, DROP_SEQUENCE);
           context_state[lane][slot].open = 0;
         end
+        // The kept entry belongs to one drive and row. At fewer than four lanes two drives share
+        // a context, and a drive change needs a lookup like a row change.
+        same = context_state[lane][slot].kept_valid && context_state[lane][slot].kept_row == row &&
+               context_state[lane][slot].kept_drive == drive;
         outstanding = 0;
         if (context_state[lane][slot].kept_valid && context_state[lane][slot].lookup_issued > 0) begin
           longint since;
           since = now - context_state[lane][slot].lookup_issued;
           if (since < LOOKUP_MIN)
             outstanding = 1;
-          else if (since < LOOKUP_MAX && context_state[lane][slot].kept_row != row)
+          else if (since < LOOKUP_MAX && !same)
             note($sformatf("lane %0d context %0d: beat 0 of row %0d %0d cycles after a lookup",
                            lane, slot, row, since));
         end
-        if (outstanding && context_state[lane][slot].kept_row != row) begin
+        if (outstanding && !same) begin
           count_drop(lane, DROP_BUSY);
           return;
         end
-        if (context_state[lane][slot].kept_valid && context_state[lane][slot].kept_row == row &&
-            context_state[lane][slot].kept_drive != drive)
-          note($sformatf("lane %0d context %0d: drive %0d follows drive %0d in one row", lane, slot,
-                         drive, context_state[lane][slot].kept_drive));
-        if (!context_state[lane][slot].kept_valid || context_state[lane][slot].kept_row != row) begin
+        if (!same) begin
           context_state[lane][slot].kept_valid = 1;
           context_state[lane][slot].kept_row = row;
           context_state[lane][slot].kept_drive = drive;
@@ -668,11 +664,14 @@ package scrub_model;
       end
       foreach (forks[i])
         worlds.push_back(forks[i]);
+      if (forks.size() > 0)
+        $display("model: update to period %0d stripe %0d sector %0d may merge into a count error",
+                 update.id.period, update.id.stripe, update.id.sector);
       if (worlds.size() > 64)
         note("more than 64 possible outcomes");
     endfunction
 
-    // Called every few cycles while the walk runs
+    // Entries that the walk must have reported by now, in every outcome
     function void tick(longint now);
       longint walk_lo;
       longint walk_hi;
@@ -689,7 +688,7 @@ package scrub_model;
         worlds[i].flush(now);
     endfunction
 
-    // Clear, at the edge where the lanes stopped; traffic shortly before it leaves counts open
+    // Clear, at the edge where the lanes stopped. Traffic shortly before it leaves the counters open.
     function void clear(longint now, bit traffic_before, bit during_flush);
       longint window;
       window = traffic_before ? 256 : 0;
@@ -716,7 +715,6 @@ package scrub_model;
       foreach (worlds[i])
         if (worlds[i].consume(word, now, walk_lo, walk_since))
           alive.push_back(worlds[i]);
-      reports_seen++;
       if (alive.size() == 0) begin
         text = $sformatf("unexpected report %s", report_text(word));
         return 0;
@@ -765,9 +763,6 @@ package scrub_model;
       return 1;
     endfunction
 
-    function int open_entries();
-      return worlds[0].open_entries();
-    endfunction
 
     // Register write that the port acknowledged
     function void write(bit [11:0] address, bit [31:0] data, longint now);
@@ -810,7 +805,7 @@ package scrub_model;
       endcase
     endfunction
 
-    // Expected read data; returns 0 when the model cannot tell
+    // Expected read data, or 0 returned when the model cannot tell
     function bit expected_read(bit [11:0] address, output bit [31:0] value);
       address[1:0] = 2'b00;
       value = 0;
@@ -849,7 +844,7 @@ package scrub_model;
       return 1;
     endfunction
 
-    // RETIRED may differ between outcomes: keep those that agree with the read
+    // RETIRED may differ between outcomes, so keep those that agree with the read
     function bit check_retired(bit [31:0] value, output string text);
       bank_world agree [$];
       text = "";

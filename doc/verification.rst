@@ -1,0 +1,180 @@
+Verification
+============
+
+The engine is checked at its ports by a self-checking testbench and a transaction-level reference
+model, both written from the interface document. The model is given what crossed the ports: the
+beats that transferred on each lane, in order, and the register accesses that were acknowledged.
+From these it predicts every report, as a multiset because the order across banks is free, and the
+value of every register. The testbench drives the ports, hands the model what transferred, and
+checks each report as it leaves and the registers at the end of each test step.
+
+Reference model
+---------------
+
+``model/scrub_model.sv`` is a SystemVerilog package. It folds each sector to its signature in
+GF(2^8), applies the member's P and Q coefficients, hashes the stripe-sector identity to its bank,
+address and tag, and keeps the lane contexts with the drop table and counters. Each bank entry is
+opened, accumulated, retired silently or with a mismatch, counted as an error above ten, reported
+as a collision, or reported as incomplete by the ageing walk or a flush.
+
+A few outcomes depend on timing that the ports do not show. The model keeps each possible outcome
+side by side and drops those that a report or a read of ``RETIRED`` rules out:
+
+* Two members of one entry that close close together may be merged at the bank, so an eleventh
+  member gives either a count error or a retirement followed by a new entry.
+* The walk reports an untouched entry between 256 N and 512 N cycles after its last update. The
+  model accepts the report anywhere in that window (with 64 cycles of slack below and 96 above) and
+  requires it after the window.
+* Sectors that closed shortly before a clear may or may not reach their banks. Their reports are
+  optional, and the counters are written to zero before they are checked again.
+* A core reset withdraws reports that have not left yet, so the model stops requiring them.
+
+Where the interface leaves a choice open, the model takes one reading and the testbench avoids the
+other case:
+
+* The entry kept by a context belongs to one drive and one row. At fewer than four lanes two drives
+  share a context, and a drive change asks the map again like a row change.
+* Drives 48 to 63 have no lane, and the testbench never sends them.
+* Updates of a tag that collides with an open entry are never sent close together, so a collision
+  always carries a count of one.
+* A beat 0 that could meet a lookup reply in flight (between 3 and 64 cycles after the lookup) is
+  never sent. The model flags such a stimulus, and the run fails.
+
+Testbench
+---------
+
+``tb/scrub_engine_tb.sv`` instantiates ``scrub_engine`` as ``dut`` with its default parameter. It
+reads the lane count from the ``ID`` register, so it runs at any built ``LANES``. The core clock
+runs at the period given by ``+period_ns`` and the register clock at 5.0 ns with a phase drawn from
+``+seed``. Stimulus comes from ``tb/scrub_stimulus.sv``, which builds map layouts, sector data with
+correct or damaged P and Q, and the beat streams of each lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Port
+     - How it is driven
+   * - lanes
+     - A valid/ready source per lane that holds valid and its beat until the transfer. Beats of the
+       twelve contexts are interleaved one by one, so the lanes close their sectors in step. Some
+       sources raise valid only while ``lane_ready`` is high, others also while it is low.
+   * - report
+     - ``rpt_ready`` always high, random, held low or in bursts, per test.
+   * - registers
+     - A four-phase master on ``clk_csr``. One process performs every access.
+
+The memory models in ``tb/models/`` have the kit's module names and ports. A write replaces the
+word, a read shows the word after the edge, and the output is garbled after a write or an edge
+with ``ce_in`` low. Contents start random, or unknown with ``+ram_x``. The testbench can place map
+rows directly into the two map memories through the package ``memory_preload``, which each map
+memory reads at its next clock edge. It then reads a word back through the register port and falls
+back to the port if the preload did not arrive. The test of the map's own load and read-back uses
+the register port only.
+
+Besides the reports and registers, these rules are checked in every run:
+
+* ``lane_ready`` is low from the third ``clk_core`` edge after ``rst_core_n`` asserts, stays low
+  for at least 256 cycles after the release, and no beat transfers at a later edge of the reset.
+* ``rpt_valid`` is low from the fifth edge after ``rst_core_n`` asserts until initialization ends,
+  and a report on offer keeps ``rpt_valid`` and ``rpt_data`` until it transfers.
+* ``csr_ack`` rises only for a request, never at a ``clk_csr`` edge where ``rst_core_n`` is low,
+  stays high until ``csr_req`` falls, keeps ``csr_rdata`` stable while high, and is low once
+  ``rst_csr_n`` has seen two edges. A write acknowledged after a core reset asserted must have
+  taken effect after that reset.
+* A watchdog ends a run that has not finished after 600,000 core cycles.
+
+A run prints ``BENCH PASS`` as its last line only if every check passed, and otherwise
+``BENCH FAIL`` with the first reason.
+
+Test plan
+---------
+
+Each run is ``+test=NAME``, with ``+seed=N`` where given. Review findings are those of the design
+review document, by number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 34
+
+   * - Run
+     - What it shows
+     - Covers
+   * - ``workload``
+     - Every lane streams twelve drives beat by beat, in step, for 56 sectors of a layout whose
+       stripes spread over all lanes, with correct P and Q. All stripes retire silently and
+       ``lane_gbps`` (64 bytes per beat over the steady window, the lowest lane) must reach 89.5.
+       An idle window of 4,000 cycles follows, then damaged sectors after the idle time.
+     - Throughput; findings 1 and S2 (aligned closes at full rate); power activity
+       (``full_from_ns`` to ``full_to_ns``, ``idle_from_ns`` to ``idle_to_ns``)
+   * - ``registers``
+     - Reset values, unlisted addresses, widths, byte address bits, read-only registers, map words
+       written and read back through the port (staged data alone does not reach a memory), sticky
+       bits and counters, one pass with the port-loaded map, and an access in the first cycle
+       after each reset ends.
+     - Register port and map load; accesses after each reset (finding 2)
+   * - ``errors``
+     - Foreign drive, beats out of order, missing beat 0, beat 0 while open, a beat twice, beat 0
+       of another row while the lookup is outstanding (``busy``), the same row in the next period;
+       silent retirement and damage in data, P and Q; collision then completion; a duplicate
+       member far apart; eleven members where the bank may merge into a count error.
+     - Findings 3 and 5, P1; drop table; count above ten
+   * - ``layout``
+     - 24 lookups on one memory in six cycles then beats 1 to 7 of the last-opened drive; spare
+       and reserved member codes; stripes across a period boundary in drive order over rows 38,
+       39, 0 and 1; a pass that ends with open entries and a flush; a map reloaded with the lanes
+       idle, a clear, and the same chunk again with the new map.
+     - Findings 4 and 5, S5, P2
+   * - ``maintenance``
+     - Flush in mid-pass, clear in mid-pass then a second pass over the same stripe-sectors,
+       ``COMMAND`` read during each sequence, a clear that cuts a flush short, a flush during a
+       clear that is ignored, the first beats after a long idle time, and the walk freeing a
+       stranded entry while sparing one that keeps being updated.
+     - Findings 2 and 3, S4, P2
+   * - ``queue``
+     - Reports held back until the banks and then the lanes stop, with sources that hold valid
+       while ready is low; the close queue driven to exactly eight entries (update path filled to
+       its measured room behind a stopped bank, then ten back-to-back closes) with no overflow
+       counted; aligned closes under bursts of back-pressure.
+     - Findings 1 and S1; report back-pressure; overflow
+   * - ``resets``
+     - ``rst_core_n`` at its minimum length in each cycle from two before to seventeen after the
+       first beat of a sector; a report on offer withdrawn; a reset in mid-pass then a new pass;
+       a beat and an access in the first cycle after the reset ends.
+     - Findings 2, 3, 5 and 9; core reset in mid-traffic
+   * - ``csr_resets``
+     - ``rst_csr_n`` at its minimum length in each core cycle of a register write while the lanes
+       stream, then ``rst_core_n`` alone and both resets together in each core cycle of a write.
+     - Resets at minimum length, alone and together, in each cycle of a transfer between clocks
+   * - ``random_start +seed=3``
+     - Both resets at minimum length from the power-up state, then ten rounds of traffic with a
+       reset of either or both at a random time. Run with ``+verilator+rand+reset+2`` for a random
+       start state.
+     - Resets from a random start state
+   * - ``random +seed=1``, ``random +seed=2``
+     - Random layouts, complete and partial stripe-sectors with random damage, random gaps,
+       both source kinds and random ``rpt_ready``, with flushes and register checks.
+     - General
+
+Four-state simulation
+---------------------
+
+``tests/four_state/four_state_tb.sv`` starts the engine with every register and memory word
+unknown and applies the resets in three orders (core first, register port first, both together).
+From the fifth core edge after ``rst_core_n`` asserts, ``lane_ready`` and ``rpt_valid`` must be
+known at every edge, and from the third ``clk_csr`` edge after ``rst_csr_n`` asserts so must
+``csr_ack``. ``rpt_data`` and ``csr_rdata`` must be known while their valid is high, and
+``scan_out`` always. After both resets it reads ``ID``, writes one map word, sends one sector and
+flushes, and expects one report. ``tests/four_state/run.sh`` runs the three orders with the
+four-state simulator given in ``SIM`` (see ``tools/``) and exits with 1 on any failure. On a copy
+of the RTL whose ``lane_ready`` register had lost its reset, every order failed with
+``lane_ready`` unknown after the reset.
+
+Limits
+------
+
+The testbench drives the A0 DMA engine only. The B0 engine, which decides on the ready of the
+cycle before, belongs to the B0 testbench. A register write in the same cycle as a counter counts,
+and a write to ``COMMAND`` in the first cycles of initialization, are not driven, because their
+cycle cannot be placed from the ports. The ``overflow`` counter cannot count with an A0 source, so
+the testbench checks that it stays at zero.

@@ -1,0 +1,1047 @@
+// Test sequences, one per +test name
+
+  // Rows of the layout into the map memories through the register port
+  task automatic write_map(int first_row, int last_row);
+    for (int row = first_row; row <= last_row; row++)
+      for (int memory = 0; memory < 2; memory++)
+        for (int group = 0; group < 6; group++) begin
+          bit [63:0] value;
+          int word;
+          value = stim.map_word_of(row, memory, group);
+          word = row * 6 + group;
+          csr_write(REG_MAP_ADDR, {23'd0, 1'(memory), 8'(word)});
+          csr_write(REG_MAP_WDATA_LO, value[31:0]);
+          csr_write(REG_MAP_WDATA_HI, value[63:32]);
+        end
+  endtask
+
+  // The same, or placed in the memories directly, which keeps runs short
+  task automatic load_map(bit through_port, int first_row, int last_row);
+    bit [31:0] low;
+    bit [31:0] high;
+    bit seen;
+    if (through_port) begin
+      write_map(first_row, last_row);
+      return;
+    end
+    for (int row = first_row; row <= last_row; row++)
+      for (int memory = 0; memory < 2; memory++)
+        for (int group = 0; group < 6; group++) begin
+          int word;
+          word = row * 6 + group;
+          memory_preload::map_image[memory][word] = stim.map_word_of(row, memory, group);
+          memory_preload::map_write[memory][word] = 1;
+          model.map[memory][word] = memory_preload::map_image[memory][word];
+        end
+
+    // the preload reaches a memory at its next clock edge
+    memory_preload::map_generation++;
+    wait_cycles(4);
+    seen = 1;
+    for (int memory = 0; memory < 2; memory++) begin
+      int word;
+      word = last_row * 6 + 5;
+      csr_write(REG_MAP_ADDR, {23'd0, 1'(memory), 8'(word)});
+      csr_read(REG_MAP_RDATA_LO, low);
+      csr_read(REG_MAP_RDATA_HI, high);
+      if ({high, low} !== model.map[memory][word])
+        seen = 0;
+    end
+    if (!seen) begin
+      $display("note: map preload not seen, loading through the register port");
+      write_map(first_row, last_row);
+    end
+  endtask
+
+  task automatic setup_workload_map(bit through_port);
+    stim.work_row = stim.random_below(40);
+    stim.work_period = 1 + stim.random_below(400000);
+    stim.work_first = 8 * stim.random_below(24);
+    stim.layout_spares();
+    stim.work_stripes = stim.workload_layout(stim.work_row, stim.work_first);
+    load_map(through_port, stim.work_row, stim.work_row);
+  endtask
+
+  // ------------------------------------------------------------------
+  // sustained workload
+
+  task automatic test_workload();
+    int sectors;
+    longint start;
+    longint window_from;
+    longint window_to;
+    longint count_from [LANE_LIMIT];
+    longint count_to [LANE_LIMIT];
+    real from_ns;
+    real to_ns;
+    real idle_from_ns;
+    real idle_to_ns;
+    real lowest;
+
+    power_on();
+    setup_workload_map(1);
+    sectors = 56;
+    stim.add_workload_sectors(0, sectors, 0);
+    stim.emit(0, 0);
+    @(posedge clk_core);
+    start = cycle;
+
+    // steady window after the first lookups, ending before the last sectors
+    while (cycle < start + 2 * 96)
+      @(posedge clk_core);
+    window_from = cycle;
+    from_ns = $realtime;
+    for (int l = 0; l < LANE_LIMIT; l++)
+      count_from[l] = transfers[l];
+    while (cycle < start + (sectors - 2) * 96)
+      @(posedge clk_core);
+    window_to = cycle;
+    to_ns = $realtime;
+    for (int l = 0; l < LANE_LIMIT; l++)
+      count_to[l] = transfers[l];
+
+    drain(20000);
+
+    // idle: clock running, lanes and register port quiet
+    idle_from_ns = $realtime;
+    wait_cycles(4000);
+    idle_to_ns = $realtime;
+
+    lowest = 1.0e9;
+    for (int l = 0; l < lanes; l++) begin
+      real rate;
+      rate = 64.0 * real'(count_to[l] - count_from[l]) / (real'(window_to - window_from) * period_ns);
+      $display("lane %0d: %0d beats in %0d cycles, %0.2f GB/s", l, count_to[l] - count_from[l],
+               window_to - window_from, rate);
+      if (rate < lowest)
+        lowest = rate;
+    end
+    $display("FIGURE lane_gbps %0.2f", lowest);
+    $display("FIGURE full_from_ns %0.1f", from_ns);
+    $display("FIGURE full_to_ns %0.1f", to_ns);
+    $display("FIGURE idle_from_ns %0.1f", idle_from_ns);
+    $display("FIGURE idle_to_ns %0.1f", idle_to_ns);
+    if (lowest < 89.5)
+      fail($sformatf("lane throughput %0.2f GB/s is below 89.5", lowest));
+    if (model.closes != longint'(sectors) * 12 * lanes)
+      fail($sformatf("%0d sectors closed, expected %0d", model.closes, sectors * 12 * lanes));
+    check_registers();
+
+    // first beats after the idle window
+    stim.add_workload_sectors(sectors, 1, 100);
+    stim.emit(0, 0);
+    drain(20000);
+    check_registers();
+  endtask
+  // ------------------------------------------------------------------
+  // registers and the map through the register port
+
+  task automatic test_registers();
+    bit [11:0] unlisted [8] = '{12'h018, 12'h01C, 12'h054, 12'h058, 12'h07C, 12'h100, 12'h800, 12'hFFC};
+    int edge_words [8] = '{0, 1, 5, 6, 234, 239, 240, 255};
+    bit [31:0] value;
+    int words [$];
+
+    power_on();
+    check_registers();
+    csr_check(REG_MAP_WDATA_LO);
+    csr_check(REG_MAP_WDATA_HI);
+
+    // unlisted addresses and read-only registers
+    foreach (unlisted[i]) begin
+      csr_write(unlisted[i], 32'hFFFF_FFFF);
+      csr_check(unlisted[i]);
+    end
+    csr_write(REG_ID, 32'h0);
+    csr_write(REG_LAST_REPORT, 32'hF);
+    csr_write(REG_MAP_RDATA_LO, 32'hFFFF_FFFF);
+    csr_write(REG_MAP_RDATA_HI, 32'hFFFF_FFFF);
+    for (int l = lanes; l < 8; l++)
+      csr_write(REG_LANE_DROPS + 12'(4 * l), 32'hFFFF_FFFF);
+    check_registers();
+
+    // widths, and byte address bits [1:0]
+    csr_write(REG_WALK_INTERVAL, 32'hABCD_1234);
+    csr_check(REG_WALK_INTERVAL);
+    csr_write(REG_WALK_INTERVAL | 12'h003, 32'h0000_0005);
+    csr_check(REG_WALK_INTERVAL);
+    csr_write(REG_WALK_INTERVAL, 0);
+    csr_write(REG_MAP_ADDR, 32'hFFFF_FFFF);
+    csr_check(REG_MAP_ADDR);
+    csr_write(REG_MAP_WDATA_LO | 12'h001, 32'h1234_5678);
+    csr_write(REG_MAP_WDATA_HI | 12'h002, 32'h9ABC_DEF0);
+    csr_check(REG_MAP_WDATA_LO);
+    csr_check(REG_MAP_WDATA_HI);
+    csr_check(REG_MAP_ADDR);
+
+    // map words through the port, then each read back from the memory
+    for (int memory = 0; memory < 2; memory++)
+      foreach (edge_words[i])
+        words.push_back(256 * memory + edge_words[i]);
+    repeat (24)
+      words.push_back(stim.random_below(512));
+    foreach (words[i]) begin
+      csr_write(REG_MAP_ADDR, words[i]);
+      csr_write(REG_MAP_WDATA_LO, stim.random64());
+      csr_write(REG_MAP_WDATA_HI, stim.random64());
+    end
+    // staged data alone must not reach the memory
+    csr_write(REG_MAP_ADDR, words[0]);
+    csr_write(REG_MAP_WDATA_LO, 32'h0BAD_0BAD);
+    for (int i = words.size() - 1; i >= 0; i--) begin
+      csr_write(REG_MAP_ADDR, words[i]);
+      csr_check(REG_MAP_RDATA_HI);
+      csr_check(REG_MAP_RDATA_LO);
+    end
+
+    // a pass with the port-loaded map: one stripe-sector in each state of the data
+    setup_workload_map(1);
+    stim.add_workload_sectors(0, 1, 0);
+    stim.add_workload_sectors(1, 1, 100);
+    stim.emit(0, 0);
+    drain(20000);
+    check_registers();
+
+    // sticky bits clear only where written with 1, counters on any write
+    csr_write(REG_STATUS, 32'hFFFF_FFE2);
+    csr_check(REG_STATUS);
+    csr_write(REG_STATUS, 32'h0000_0001);
+    csr_check(REG_STATUS);
+    csr_write(REG_RETIRED, 32'h1234_5678);
+    csr_check(REG_RETIRED);
+    // a foreign drive, then a beat with no open sector
+    stim.push_beat(0, stim.make_tag(stim.foreign_drive(0), 40 * stim.work_period + stim.work_row, 0, 0),
+                   stim.random_beat(stim.random64()), 0);
+    stim.push_beat(0, stim.make_tag(0, 40 * stim.work_period + stim.work_row, 9, 5),
+                   stim.random_beat(stim.random64()), 0);
+    wait_lanes(1000);
+    wait_cycles(50);
+    check_registers();
+    csr_write(REG_LANE_DROPS, 32'h0000_0001);
+    check_registers();
+
+    // the first cycle after each reset
+    pulse_csr_reset(2);
+    csr_check(REG_ID);
+    csr_check(REG_RETIRED);
+    stim.add_workload_sectors(3, 1, 100);
+    pulse_core_reset(4);
+    fork
+      stim.emit(0, 0);
+      begin
+        csr_read(REG_COMMAND, value);
+        if (value !== 32'h1)
+          fail($sformatf("COMMAND reads %08h right after rst_core_n, expected initialization", value));
+      end
+    join
+    drain(20000);
+    check_registers();
+  endtask
+
+  // ------------------------------------------------------------------
+  // the drop table and the bank outcomes
+
+  task automatic test_errors();
+    int period;
+    int chunk;
+    int row;
+    int member;
+    int stripe;
+    int sector;
+
+    power_on();
+    stim.random_layout(6);
+    load_map(0, 0, 39);
+    period = 1 + stim.random_below(400000);
+
+    // each rule of the drop table, on every lane at once
+    for (int l = 0; l < lanes; l++) begin
+      int drive;
+      drive = stim.drive_of(l, 1);
+      row = stim.random_below(40);
+      chunk = 40 * period + row;
+
+      // foreign drive
+      stim.push_beat(l, stim.make_tag(stim.foreign_drive(l), chunk, 3, 0), stim.random_beat(stim.random64()), 100);
+
+      // in order, then beats out of order
+      member = stim.prepare_member(period, drive, row, 10);
+      stim.push_sector(l, drive, chunk, 10, member, '{0, 1, 2, 3, 4, 5, 6, 7}, 100);
+      member = stim.prepare_member(period, drive, row, 11);
+      stim.push_sector(l, drive, chunk, 11, member, '{0, 1, 3, 4, 5, 6, 7}, 100);
+
+      // missing beat 0
+      member = stim.prepare_member(period, drive, row, 12);
+      stim.push_sector(l, drive, chunk, 12, member, '{1, 2, 3, 4, 5, 6, 7}, 100);
+
+      // beat 0 while open, then the new sector completes
+      member = stim.prepare_member(period, drive, row, 13);
+      stim.push_sector(l, drive, chunk, 13, member, '{0, 1, 2}, 100);
+      stim.push_sector(l, drive, chunk, 13, member, '{0, 1, 2, 3, 4, 5, 6, 7}, 0);
+
+      // a beat twice
+      member = stim.prepare_member(period, drive, row, 14);
+      stim.push_sector(l, drive, chunk, 14, member, '{0, 1, 1, 2, 3, 4, 5, 6, 7}, 100);
+
+      // beat 0 of another row while the lookup is outstanding
+      begin
+        int other_row;
+        other_row = (row + 1 + stim.random_below(39)) % 40;
+        member = stim.prepare_member(period, drive, other_row, 15);
+        stim.push_sector(l, drive, 40 * period + other_row, 15, member, '{0}, 100);
+        member = stim.prepare_member(period, drive, row, 16);
+        stim.push_sector(l, drive, chunk, 16, member, '{0}, 0);
+        stim.push_sector(l, drive, chunk, 16, member, '{1, 2, 3, 4, 5, 6, 7}, 0);
+        stim.push_sector(l, drive, chunk, 16, member, '{0, 1, 2, 3, 4, 5, 6, 7}, 100);
+      end
+
+      // same row in the next period keeps the entry
+      member = stim.prepare_member(period + 1, drive, row, 17);
+      stim.push_sector(l, drive, chunk + 40, 17, member, '{0, 1, 2, 3, 4, 5, 6, 7}, 100);
+    end
+    wait_lanes(10000);
+    wait_cycles(200);
+    check_registers();
+
+    // retire silently, or with each kind of damage
+    for (int k = 0; k < 4; k++) begin
+      do begin
+        stripe = stim.random_below(186);
+        sector = stim.random_below(128);
+      end while (!stim.claim(period, stripe, sector));
+      stim.add_stripe_sector(period, stripe, sector, stim.all_members(), (k == 0) ? -1 : (k == 1) ? 8 : (k == 2) ? 9 :
+                        stim.random_below(8), stim.new_salt());
+    end
+    stim.sort_jobs();
+    stim.emit(0, 0);
+    drain(20000);
+    check_registers();
+
+    // collision, then completion
+    stripe = stim.random_below(186);
+    sector = stim.random_below(128);
+    stim.make_stripe_data(period, stripe, sector, stim.new_salt());
+    stim.add_members(period, stripe, sector, 10'h01F);
+    stim.emit(0, 0);
+    drain(20000);
+    stim.make_stripe_data(period + 1, stripe, sector, stim.new_salt());
+    stim.add_members(period + 1, stripe, sector, 10'h001);
+    stim.emit(0, 0);
+    drain(20000);
+    stim.make_stripe_data(period, stripe, sector, stim.new_salt());
+    stim.corrupt_member(stim.random_below(10));
+    stim.add_members(period, stripe, sector, 10'h3E0);
+    stim.emit(0, 0);
+    drain(20000);
+    stim.make_stripe_data(period + 1, stripe, sector, stim.new_salt());
+    stim.add_members(period + 1, stripe, sector, 10'h3FE);
+    stim.emit(0, 0);
+    drain(20000);
+    check_registers();
+
+    // a duplicate member far apart: ten updates retire, the last member opens a new entry
+    stripe = stim.random_below(186);
+    sector = stim.random_below(128);
+    stim.make_stripe_data(period, stripe, sector, stim.new_salt());
+    stim.add_members(period, stripe, sector, 10'h1FF);
+    stim.emit(0, 0);
+    drain(20000);
+    stim.add_members(period, stripe, sector, 10'h008);
+    stim.emit(0, 0);
+    drain(20000);
+    stim.add_members(period, stripe, sector, 10'h200);
+    stim.emit(0, 0);
+    drain(20000);
+    check_registers();
+
+    // Eleven updates: the tenth and a repeated member close in one cycle on two lanes, so the bank
+    // may merge them into a count error. The repeated member's sector is zero, so either order of
+    // a retirement and a new entry gives the same reports.
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      int repeated;
+      do begin
+        stripe = stim.random_below(186);
+        sector = stim.random_below(128);
+        repeated = stim.random_below(8);
+      end while (stim.lane_of(stim.member_drive[stripe][repeated]) == stim.lane_of(stim.member_drive[stripe][9]) ||
+                 !stim.claim(period, stripe, sector));
+      stim.make_stripe_data(period, stripe, sector, stim.new_salt());
+      stim.zero_member(repeated);
+      stim.add_members(period, stripe, sector, 10'h1FF);
+      stim.emit(0, 0);
+      drain(20000);
+      stim.add_members(period, stripe, sector, 10'h200 | 10'(1 << repeated));
+      stim.emit(0, 0);
+      drain(20000);
+    end
+    flush_all();
+    check_registers();
+
+    flush_all();
+    check_registers();
+  endtask
+
+  // ------------------------------------------------------------------
+  // map layouts: lookups, spare chunks, period boundaries and a reloaded map
+
+  task automatic test_layout();
+    int period;
+    int chunk;
+    int row;
+    int member;
+    int stripe;
+    int sector;
+
+    power_on();
+    stim.random_layout(6);
+    load_map(0, 0, 39);
+    period = 1 + stim.random_below(400000);
+
+    // 24 lookups on one memory in six cycles, then beats 1 to 7 of the last-opened drive
+    for (int l = 0; l < lanes; l++) begin
+      int context_order [6] = '{0, 2, 4, 6, 8, 10};
+      bit [511:0] held [6][8];
+      int drives [6];
+      int chunks [6];
+      int sectors [6];
+      for (int i = 0; i < 6; i++) begin
+        drives[i] = stim.drive_of(l, context_order[i]);
+        do begin
+          row = stim.random_below(40);
+          sectors[i] = stim.random_below(128);
+        end while (stim.layout[row][drives[i]][3:0] < 10 &&
+                   !stim.claim(period, stim.layout[row][drives[i]][11:4], sectors[i]));
+        chunks[i] = 40 * period + row;
+        member = stim.prepare_member(period, drives[i], row, sectors[i]);
+        for (int b = 0; b < 8; b++)
+          held[i][b] = stim.member_data[member][b];
+        stim.push_beat(l, stim.make_tag(drives[i], chunks[i], sectors[i], 0), held[i][0], 0);
+      end
+      for (int b = 1; b < 8; b++)
+        stim.push_beat(l, stim.make_tag(drives[5], chunks[5], sectors[5], b), held[5][b], 0);
+      for (int b = 1; b < 8; b++)
+        for (int i = 0; i < 5; i++)
+          stim.push_beat(l, stim.make_tag(drives[i], chunks[i], sectors[i], b), held[i][b], 0);
+    end
+    wait_lanes(5000);
+    wait_cycles(200);
+    check_registers();
+
+    // spare and reserved member codes: folded, then dropped without a count
+    for (int l = 0; l < lanes; l++) begin
+      int found;
+      found = 0;
+      for (int r = 0; r < 40 && found < 3; r++)
+        for (int c = 0; c < 12 && found < 3; c++)
+          if (stim.layout[r][stim.drive_of(l, c)][3:0] >= 10) begin
+            for (int b = 0; b < 8; b++)
+              stim.member_data[0][b] = stim.random_beat(stim.random64());
+            stim.push_sector(l, stim.drive_of(l, c), 40 * period + r, found, 0, '{0, 1, 2, 3, 4, 5, 6, 7}, 100);
+            found++;
+          end
+    end
+    wait_lanes(10000);
+    wait_cycles(200);
+    // stripes across a period boundary, in drive order over rows 38, 39, 0 and 1
+    for (int k = 0; k < 6; k++) begin
+      int rows [6] = '{38, 39, 0, 1, 39, 0};
+      int row;
+      row = rows[k];
+      stripe = stim.stripe_on_row(row, stim.random_below(186));
+      void'(stim.claim(period + ((row < 2) ? 1 : 0) + ((k >= 4) ? 2 : 0), stripe, k));
+      stim.add_stripe_sector(period + ((row < 2) ? 1 : 0) + ((k >= 4) ? 2 : 0), stripe, k, stim.all_members(),
+                        (k % 2 == 0) ? stim.random_below(10) : -1, stim.new_salt());
+    end
+    stim.sort_jobs();
+    stim.emit(0, 0);
+    drain(40000);
+    check_registers();
+
+    // a pass that ends with open entries, then a flush
+    for (int k = 0; k < 12; k++) begin
+      do begin
+        stripe = stim.random_below(186);
+        sector = stim.random_below(128);
+      end while (!stim.claim(period + 3, stripe, sector));
+      stim.add_stripe_sector(period + 3, stripe, sector, 10'(stim.random64()) & 10'h1FF, -1, stim.new_salt());
+    end
+    stim.sort_jobs();
+    stim.emit(0, 0);
+    drain(40000);
+    flush_all();
+    check_registers();
+
+    // a map reloaded while the lanes are idle, then a clear, and the same chunk again
+    setup_workload_map(1);
+    stim.add_stripe_sector(stim.work_period, stim.work_first, 2, 10'h01F, -1, stim.new_salt());
+    stim.emit(0, 0);
+    wait_lanes(5000);
+    wait_cycles(100);
+    stim.work_first = (stim.work_first + 8 * (1 + stim.random_below(20))) % 192;
+    stim.layout_spares();
+    stim.work_stripes = stim.workload_layout(stim.work_row, stim.work_first);
+    load_map(1, stim.work_row, stim.work_row);
+    command(2'b01);
+    wait_command(400);
+    stim.add_workload_sectors(2, 1, 0);
+    stim.emit(0, 0);
+    drain(20000);
+    flush_all();
+    check_registers();
+  endtask
+
+  // ------------------------------------------------------------------
+  // clear, flush and the ageing walk
+
+  task automatic test_maintenance();
+    power_on();
+    setup_workload_map(0);
+
+    // flush in mid-pass: what was accepted is carried to the banks, then every entry reported
+    stim.add_workload_sectors(0, 12, 20);
+    stim.emit(0, 0);
+    wait_cycles(500 + stim.random_below(96));
+    command(2'b10);
+    wait_command(400);
+    drain(40000);
+    flush_all();
+    check_registers();
+
+    // clear in mid-pass, then a second pass over the same stripe-sectors
+    stim.add_workload_sectors(0, 12, 0);
+    stim.emit(0, 0);
+    wait_cycles(500 + stim.random_below(96));
+    command(2'b01);
+    wait_command(400);
+    wait_lanes(40000);
+    flush_all();
+    resynchronize();
+    check_registers();
+    stim.add_workload_sectors(0, 12, 0);
+    stim.emit(0, 0);
+    drain(40000);
+    check_registers();
+
+    // COMMAND reads each sequence while it runs; a clear cuts a flush short
+    stim.add_workload_sectors(20, 6, 0);
+    for (int l = 0; l < LANE_LIMIT; l++)
+      for (int c = 0; c < 12; c++)
+        for (int i = stim.jobs[16 * l + c].size() - 1; i >= 0; i--)
+          if (stim.random_below(2) == 0)
+            stim.jobs[16 * l + c].delete(i);
+    stim.emit(0, 0);
+    wait_lanes(40000);
+    wait_cycles(100);
+    begin
+      bit [31:0] value;
+      command(2'b10);
+      csr_read(REG_COMMAND, value);
+      if (value !== 32'h2)
+        fail($sformatf("COMMAND reads %08h during a flush", value));
+      command(2'b01);
+      csr_read(REG_COMMAND, value);
+      if (value[0] !== 1'b1)
+        fail($sformatf("COMMAND reads %08h during a clear", value));
+    end
+    wait_command(400);
+    drain(40000);
+
+    // a flush during a clear is ignored
+    command(2'b01);
+    flush_ignored = 1;
+    command(2'b10);
+    flush_ignored = 0;
+    wait_command(400);
+    stim.add_workload_sectors(30, 4, 0);
+    for (int l = 0; l < LANE_LIMIT; l++)
+      for (int c = 0; c < 12; c++)
+        for (int i = stim.jobs[16 * l + c].size() - 1; i >= 0; i--)
+          if (stim.random_below(3) == 0)
+            stim.jobs[16 * l + c].delete(i);
+    stim.emit(0, 0);
+    drain(40000);
+    wait_cycles(1000);
+    resynchronize();
+    check_registers();
+    flush_all();
+    check_registers();
+
+    // the first beats after a long idle time
+    wait_cycles(2000);
+    stim.add_workload_sectors(40, 1, 100);
+    stim.emit(0, 0);
+    drain(20000);
+    check_registers();
+
+    // the walk frees a stranded entry, and not one that keeps being updated
+    csr_write(REG_WALK_INTERVAL, 4);
+    stim.add_stripe_sector(stim.work_period, stim.work_first, 100, 10'h1FF, -1, stim.new_salt());
+    stim.emit(0, 0);
+    wait_lanes(2000);
+    stim.make_stripe_data(stim.work_period, stim.work_first + 1, 101, stim.new_salt());
+    for (int m = 0; m < 10; m++) begin
+      stim.add_members(stim.work_period, stim.work_first + 1, 101, 10'(1 << m));
+      stim.emit(0, 0);
+      wait_lanes(2000);
+      wait_cycles(300);
+    end
+    wait_cycles(2600);
+    drain(20000);
+    csr_write(REG_WALK_INTERVAL, 0);
+    check_registers();
+  endtask
+
+  // ------------------------------------------------------------------
+  // report back-pressure and the close queue at its limit
+
+  // The k-th sector of a stripe whose entry sits in the given bank
+  function automatic int sector_in_bank(int stripe, int bank, int k);
+    return 8 * k + ((bank ^ stripe) & 7);
+  endfunction
+
+  // One sector of a drive of the workload row, for an entry in the given bank
+  function automatic void add_bank_member(int drive, int bank, int k);
+    bit [15:0] entry;
+    int sector;
+    entry = stim.layout[stim.work_row][drive];
+    sector = sector_in_bank(entry[11:4], bank, k);
+    stim.make_stripe_data(stim.work_period, entry[11:4], sector, stim.new_salt());
+    stim.add_job(drive, 40 * stim.work_period + stim.work_row, sector, entry[3:0]);
+  endfunction
+
+  function automatic bit member_drive_of_lane(int lane, int c);
+    return stim.layout[stim.work_row][12 * lane + c][3:0] < 10;
+  endfunction
+
+  // With rpt_ready low, mismatches in one bank fill the report path until that bank stops
+  task automatic block_bank(int bank);
+    ready_hold = 1;
+    for (int k = 0; k < 12; k++) begin
+      int stripe;
+      stripe = stim.work_first + k % stim.work_stripes;
+      stim.add_stripe_sector(stim.work_period, stripe, sector_in_bank(stripe, bank, k), stim.all_members(),
+                             stim.random_below(10), stim.new_salt());
+    end
+    stim.emit(0, 0);
+    wait_lanes(20000);
+    wait_cycles(500);
+  endtask
+
+  // Spaced closes for the stopped bank, one per lane at a time. Returns how many each lane took
+  // before lane_ready fell, which is the update path's room plus three.
+  task automatic fill_update_path(int bank, int limit [LANE_LIMIT], output int taken [LANE_LIMIT]);
+    bit stopped [LANE_LIMIT];
+    int next [LANE_LIMIT];
+    for (int l = 0; l < LANE_LIMIT; l++) begin
+      taken[l] = 0;
+      stopped[l] = (l >= lanes);
+      next[l] = 0;
+    end
+    for (int step = 0; step < 48; step++) begin
+      bit any;
+      any = 0;
+      for (int l = 0; l < lanes; l++)
+        if (!stopped[l] && taken[l] < limit[l]) begin
+          while (!member_drive_of_lane(l, next[l] % 12))
+            next[l]++;
+          add_bank_member(12 * l + next[l] % 12, bank, 12 + (next[l] / 12) % 2);
+          next[l]++;
+          taken[l]++;
+          any = 1;
+        end
+      if (!any)
+        break;
+      stim.emit(0, 0);
+      wait_lanes(200);
+      wait_cycles(40);
+      for (int l = 0; l < lanes; l++)
+        if (lane_ready[l] !== 1'b1)
+          stopped[l] = 1;
+    end
+  endtask
+
+  // Finding: the close queue must hold the closes still in flight when lane_ready falls. With the
+  // update path full and the close queue empty, ten back-to-back closes take it to exactly eight.
+  task automatic test_queue_boundary();
+    int bank;
+    int no_limit [LANE_LIMIT];
+    int taken [LANE_LIMIT];
+    int room [LANE_LIMIT];
+    int low [LANE_LIMIT];
+
+    bank = stim.random_below(8);
+    for (int l = 0; l < LANE_LIMIT; l++)
+      no_limit[l] = 1000;
+
+    // measure the room once
+    block_bank(bank);
+    fill_update_path(bank, no_limit, taken);
+    for (int l = 0; l < lanes; l++) begin
+      if (lane_ready[l] === 1'b1)
+        fail($sformatf("lane %0d never stopped while its updates waited for a stopped bank", l));
+      room[l] = taken[l] - 3;
+      $display("lane %0d: the update path holds %0d closes behind a stopped bank", l, room[l]);
+    end
+    ready_hold = 0;
+    drain(100000);
+    flush_all();
+    check_registers();
+
+    // again, filled to the room, then a burst of aligned closes
+    block_bank(bank);
+    fill_update_path(bank, room, taken);
+    for (int l = 0; l < lanes; l++) begin
+      if (lane_ready[l] !== 1'b1)
+        fail($sformatf("lane %0d stopped before its update path was full", l));
+      low[l] = 0;
+      for (int c = 0; c < 12; c++)
+        if (member_drive_of_lane(l, c))
+          add_bank_member(12 * l + c, bank, 14);
+    end
+    stim.emit(0, 0);
+    repeat (200) begin
+      @(posedge clk_core);
+      for (int l = 0; l < lanes; l++)
+        if (lane_ready[l] !== 1'b1)
+          low[l]++;
+    end
+    for (int l = 0; l < lanes; l++)
+      if (low[l] < 100)
+        fail($sformatf("lane %0d was ready for %0d of 200 cycles behind a full update path", l, 200 - low[l]));
+    ready_hold = 0;
+    drain(100000);
+    flush_all();
+    check_registers();
+  endtask
+
+  task automatic test_queue();
+    int low_cycles;
+    longint start;
+
+    power_on();
+    setup_workload_map(0);
+    for (int l = 0; l < lanes; l++)
+      wait_for_ready[l] = (l % 2 == 1);
+    ready_hold = 1;
+    stim.add_workload_sectors(0, 24, 100);
+    stim.emit(0, 0);
+
+    // the banks stop behind a full report queue, and the lanes with them
+    low_cycles = 0;
+    start = cycle;
+    while (cycle < start + 3000) begin
+      @(posedge clk_core);
+      if (!all_ready_high())
+        low_cycles++;
+    end
+    if (low_cycles < 1000)
+      fail($sformatf("lane_ready was low for only %0d of 3000 cycles with rpt_ready low", low_cycles));
+    if (reports != 0)
+      fail("a report transferred while rpt_ready was low");
+
+    // release the reports slowly
+    ready_hold = 0;
+    ready_percent = 30;
+    drain(100000);
+    ready_percent = 100;
+    check_registers();
+
+    test_queue_boundary();
+
+    // aligned closes with bursts of back-pressure
+    for (int l = 0; l < lanes; l++)
+      wait_for_ready[l] = 0;
+    stim.add_workload_sectors(24, 16, 50);
+    stim.emit(0, 0);
+    fork
+      begin
+        while (!lanes_idle()) begin
+          ready_hold = 1;
+          wait_cycles(50 + stim.random_below(300));
+          ready_hold = 0;
+          wait_cycles(20 + stim.random_below(100));
+        end
+        ready_hold = 0;
+      end
+    join
+    drain(100000);
+    check_registers();
+  endtask
+
+  // ------------------------------------------------------------------
+  // rst_core_n
+
+  task automatic test_resets();
+    bit [31:0] value;
+
+    power_on();
+    setup_workload_map(0);
+
+    // a report on offer is withdrawn by the reset
+    ready_hold = 1;
+    stim.add_workload_sectors(0, 2, 100);
+    stim.emit(0, 0);
+    wait_lanes(20000);
+    wait_cycles(200);
+    #(stim.random_below(700) / 1000.0);
+    pulse_core_reset(4);
+    ready_hold = 0;
+    wait_ready(2000);
+    drain(20000);
+    check_registers();
+
+    // rst_core_n in each cycle around the beats of a sector
+    for (int k = -2; k < 18; k++) begin
+      stim.add_short_streams(2 + 2 * (k + 2));
+      stim.emit(0, 0);
+      @(posedge clk_core);
+      if (k > 0)
+        wait_cycles(k);
+      #(stim.random_below(700) / 1000.0);
+      pulse_core_reset(4);
+      wait_ready(2000);
+      wait_lanes(20000);
+      flush_all();
+      check_registers();
+    end
+
+    // a reset in mid-pass, then a new pass over the same stripe-sectors
+    stim.add_workload_sectors(60, 8, 0);
+    stim.emit(0, 0);
+    wait_cycles(300 + stim.random_below(200));
+    fork
+      begin
+        #(stim.random_below(700) / 1000.0);
+        pulse_core_reset(4 + stim.random_below(3));
+      end
+      begin
+        csr_read(REG_RETIRED, value);
+      end
+    join
+    abort_lanes();
+    wait_ready(2000);
+    wait_lanes(2000);
+    wait_cycles(10);
+    stim.add_workload_sectors(60, 8, 0);
+    stim.emit(0, 0);
+    drain(40000);
+    check_registers();
+    flush_all();
+    check_registers();
+
+    // an access and a beat in the first cycle after the reset ends
+    stim.add_workload_sectors(70, 1, 100);
+    pulse_core_reset(4);
+    fork
+      stim.emit(0, 0);
+      begin
+        csr_read(REG_COMMAND, value);
+        if (value !== 32'h1)
+          fail($sformatf("COMMAND reads %08h right after rst_core_n, expected initialization", value));
+      end
+    join
+    drain(20000);
+    check_registers();
+  endtask
+
+  // ------------------------------------------------------------------
+  // resets against register transfers
+
+  // A write cut by rst_csr_n may or may not have taken effect
+  task automatic write_cut_by_csr_reset(bit [31:0] data, int delay_cycles, bit with_core);
+    bit [31:0] previous;
+    bit [31:0] after;
+    bit [31:0] unused;
+    bit done;
+    previous = model.map_low;
+    fork
+      csr_access(1'b1, REG_MAP_WDATA_LO, data, unused, done);
+      begin
+        #(0.01 + delay_cycles * period_ns);
+        fork
+          pulse_csr_reset(2);
+          if (with_core)
+            pulse_core_reset(4);
+        join
+      end
+    join
+    csr_read(REG_MAP_WDATA_LO, after);
+    if (!with_core && !done) begin
+      if (after === data)
+        model.write(REG_MAP_WDATA_LO, data, cycle);
+      else if (after !== previous)
+        fail($sformatf("MAP_WDATA_LO reads %08h after a cut write of %08h over %08h", after, data, previous));
+    end else if (with_core && !done) begin
+      if (after !== 0 && after !== data)
+        fail($sformatf("MAP_WDATA_LO reads %08h after resets cut a write of %08h", after, data));
+      if (after === data)
+        model.write(REG_MAP_WDATA_LO, data, cycle);
+    end else if (after !== model.map_low)
+      fail($sformatf("MAP_WDATA_LO reads %08h, expected %08h", after, model.map_low));
+  endtask
+
+  // rst_core_n alone during a write: done before the reset, or performed after it
+  task automatic write_across_core_reset(bit [31:0] data, int delay_cycles);
+    bit [31:0] after;
+    bit [31:0] unused;
+    bit done;
+    fork
+      csr_access(1'b1, REG_MAP_WDATA_LO, data, unused, done);
+      begin
+        #(0.01 + delay_cycles * period_ns);
+        pulse_core_reset(4);
+      end
+    join
+    if (!done)
+      fail("rst_core_n alone abandoned a register write");
+    csr_read(REG_MAP_WDATA_LO, after);
+    if (after !== model.map_low)
+      fail($sformatf("MAP_WDATA_LO reads %08h after rst_core_n during a write of %08h, expected %08h",
+                     after, data, model.map_low));
+  endtask
+
+  task automatic test_csr_resets();
+    power_on();
+    setup_workload_map(0);
+
+    // rst_csr_n in each core cycle of a write, with the lanes busy
+    stim.add_workload_sectors(0, 40, 10);
+    stim.emit(0, 0);
+    for (int k = 0; k < 48; k++) begin
+      @(posedge clk_csr);
+      write_cut_by_csr_reset(32'hC0DE_0000 + k, k, 0);
+    end
+    drain(40000);
+    check_registers();
+
+    // rst_core_n in each core cycle of a write
+    for (int k = 0; k < 48; k++) begin
+      @(posedge clk_csr);
+      write_across_core_reset(32'hACE0_0000 + k, k);
+      wait_ready(2000);
+    end
+    check_registers();
+
+    // both resets at their minimum length
+    for (int k = 0; k < 48; k += 1) begin
+      @(posedge clk_csr);
+      write_cut_by_csr_reset(32'hB07B_0000 + k, k, 1);
+      wait_ready(2000);
+    end
+    check_registers();
+    stim.add_workload_sectors(50, 2, 50);
+    stim.emit(0, 0);
+    drain(20000);
+    check_registers();
+  endtask
+
+  // ------------------------------------------------------------------
+  // resets from a random state and in random traffic
+
+  task automatic test_random_start();
+    // minimum lengths straight from the power-up state
+    #(1.0 + stim.random_below(5000) / 1000.0);
+    fork
+      pulse_core_reset(4);
+      pulse_csr_reset(2);
+    join
+    power_on_after_reset();
+    setup_workload_map(0);
+    for (int round = 0; round < 10; round++) begin
+      int choice;
+      stim.add_workload_sectors(4 * round, 4, 30);
+      stim.emit(stim.random_below(2) ? 0 : 10, 3);
+      wait_cycles(stim.random_below(400));
+      #(stim.random_below(5000) / 1000.0);
+      choice = stim.random_below(3);
+      case (choice)
+        0: pulse_core_reset(4);
+        1: pulse_csr_reset(2);
+        default:
+          fork
+            pulse_core_reset(4);
+            begin
+              #(stim.random_below(3000) / 1000.0);
+              pulse_csr_reset(2);
+            end
+          join
+      endcase
+      if (choice != 1)
+        abort_lanes();
+      wait_ready(2000);
+      drain(40000);
+      flush_all();
+      check_registers();
+    end
+  endtask
+
+  task automatic power_on_after_reset();
+    bit [31:0] id;
+    csr_read(REG_ID, id);
+    if (id[31:8] !== 24'h5C0B00 || id[7:0] < 2 || id[7:0] > LANE_LIMIT) begin
+      fail($sformatf("ID reads %08h", id));
+      finish_run();
+    end
+    lanes = id[7:0];
+    stim.lanes = lanes;
+    model = new(lanes);
+    wait_ready(2000);
+  endtask
+
+  // ------------------------------------------------------------------
+  // random traffic
+
+  task automatic test_random();
+    int period;
+    power_on();
+    stim.random_layout(4);
+    load_map(0, 0, 39);
+    for (int round = 0; round < 6; round++) begin
+      period = 1 + stim.random_below(400000);
+      for (int l = 0; l < lanes; l++)
+        wait_for_ready[l] = stim.random_below(2);
+      ready_percent = 40 + stim.random_below(61);
+      for (int k = 0; k < 24; k++) begin
+        int stripe;
+        int sector;
+        bit [9:0] members;
+        do begin
+          stripe = stim.random_below(188);
+          sector = stim.random_below(128);
+        end while (!stim.claim(period, stripe, sector));
+        members = (stim.random_below(3) == 0) ? 10'(stim.random64()) : stim.all_members();
+        stim.add_stripe_sector(period, stripe, sector, members,
+                          (stim.random_below(3) == 0) ? stim.random_below(10) : -1, stim.new_salt());
+      end
+      stim.sort_jobs();
+      stim.emit(stim.random_below(40), 1 + stim.random_below(6));
+      drain(60000);
+      if (round % 2 == 1) begin
+        flush_all();
+        stim.batch_slot.delete();
+      end
+      check_registers();
+    end
+    ready_percent = 100;
+    flush_all();
+    check_registers();
+  endtask
+
+  task automatic run_test();
+    for (int m = 0; m < 2; m++)
+      for (int w = 0; w < 256; w++)
+        memory_preload::map_write[m][w] = 0;
+    case (test_name)
+      "workload": test_workload();
+      "registers": test_registers();
+      "errors": test_errors();
+      "layout": test_layout();
+      "maintenance": test_maintenance();
+      "queue": test_queue();
+      "resets": test_resets();
+      "csr_resets": test_csr_resets();
+      "random_start": test_random_start();
+      "random": test_random();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+  endtask
