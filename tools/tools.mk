@@ -11,3 +11,13 @@ layout_run = LAYOUT_SETTINGS=tools/layout.tcl $(LAYOUT_TOOL) -no_init -no_splash
 layout_version := $(shell $(LAYOUT_TOOL) --version 2>/dev/null)
 
 TOOL_COMMANDS := $(SYNTH_TOOL) $(LAYOUT_TOOL)
+
+# Equivalence of a netlist with the RTL
+EQUIV_TOOL := eqcheck
+equiv_run = tools/equiv.sh
+TOOL_COMMANDS += $(EQUIV_TOOL)
+
+# Four-state simulation
+SIM_TOOL := poppy
+four_state_run = tools/four_state.sh
+TOOL_COMMANDS += $(SIM_TOOL)
