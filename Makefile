@@ -1,24 +1,32 @@
-# Scrub engine build: synthesis, floorplan and placement
+# Scrub engine build: synthesis, floorplan, placement, clock tree, routing and the final views
 
 BUILD ?= build/flow
 THREADS ?= 4
+ROUTE_THREADS ?= 8
+ECO ?= 0
 LANES ?=
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 
-export BUILD THREADS LANES PLATFORM_DIR
+export BUILD THREADS ROUTE_THREADS LANES PLATFORM_DIR
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place flow pictures tool-commands FORCE
+.PHONY: synth floorplan place cts route eco finish flow layout pictures tool-commands FORCE
 .DELETE_ON_ERROR:
+.PRECIOUS: $(BUILD)/%_timing.hash
 
 synth: $(BUILD)/synth/scrub_engine.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/placed.odb $(BUILD)/placed_timing.rpt
+cts: $(BUILD)/cts.odb $(BUILD)/cts_timing.rpt
+route: $(BUILD)/route.odb $(BUILD)/global_route_timing.rpt $(BUILD)/route_timing.rpt
+eco: $(BUILD)/eco.odb $(BUILD)/eco_timing.rpt
+finish: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.png
 flow: synth floorplan place
-pictures: $(BUILD)/floorplan.png $(BUILD)/placed.png
+layout: flow cts route finish
+pictures: $(BUILD)/floorplan.png $(BUILD)/placed.png $(BUILD)/final.png
 
 tool-commands:
 	@echo $(TOOL_COMMANDS)
@@ -77,3 +85,91 @@ $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  timeout 600 openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/$*_picture.log 2>&1
 	@test -s $@
+
+# Checks of the placed design against the floorplan and scan targets, the Vt share and utilization
+check_env = DESIGN_DB=$(BUILD)/placed.odb FLOORPLAN_DB=$(BUILD)/floorplan.odb
+.PHONY: check-floorplan check-vt check-utilization equiv four-state ci signoff-function signoff-early
+
+check-floorplan: $(BUILD)/placed.odb
+	$(check_env) $(layout_run) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl
+
+check-vt: $(BUILD)/placed.odb
+	DESIGN_DB=$(BUILD)/placed.odb $(layout_run) -log $(BUILD)/check_vt.log scripts/vt_share.tcl
+
+check-utilization: $(BUILD)/floorplan.odb
+	DESIGN_DB=$(BUILD)/floorplan.odb $(layout_run) -log $(BUILD)/check_utilization.log scripts/utilization.tcl
+
+# Equivalence of the placed netlist with the RTL, scan held in functional mode
+equiv: $(BUILD)/placed.odb
+	THREADS=$(THREADS) $(equiv_run) $(BUILD)/synth/scrub_engine.v $(BUILD)/placed.v build/equiv
+
+# Sign-off command: function checks and the early checks of the placed design
+signoff-function:
+	signoff run signoff/scrub_engine.toml --only lock,design,bench,mutants --out build/signoff/function
+
+signoff-early: $(BUILD)/placed.odb
+	signoff run signoff/scrub_engine.toml --early $(BUILD)/placed.def --out build/signoff/early
+
+# The test command of continuous integration
+ci:
+	bash scripts/ci.sh
+
+# Clock tree, routing and the optional ECO, timed at both corners
+LAYOUT_CORNERS := $(LAYOUT_COMMON) flow/corners.tcl
+
+$(BUILD)/cts.hash: $(BUILD)/placed.odb FORCE
+	$(call hash_inputs,$< $(LAYOUT_CORNERS) flow/cts.tcl,$(layout_version))
+
+$(BUILD)/cts.odb: $(BUILD)/cts.hash
+	$(call layout_stage,cts)
+
+$(BUILD)/route.hash: $(BUILD)/cts.odb FORCE
+	$(call hash_inputs,$< $(LAYOUT_CORNERS) flow/route.tcl,ROUTE_THREADS=$(ROUTE_THREADS) $(layout_version))
+
+$(BUILD)/global_route.odb: $(BUILD)/route.odb
+
+$(BUILD)/route.odb: $(BUILD)/route.hash
+	$(call layout_stage,route)
+	@grep -h "route: after global routing\|DRT-0199\|DRT-9910" $(BUILD)/route.log | tail -3
+
+$(BUILD)/eco.hash: $(BUILD)/route.odb FORCE
+	$(call hash_inputs,$< $(LAYOUT_CORNERS) flow/eco.tcl,ROUTE_THREADS=$(ROUTE_THREADS) $(layout_version))
+
+$(BUILD)/eco.odb: $(BUILD)/eco.hash
+	$(call layout_stage,eco)
+
+# Timing after each stage: wires estimated on the placement and the global routes, extracted once routed
+wires_cts := placement
+wires_global_route := global_routing
+wires_route := extracted
+wires_eco := extracted
+
+$(BUILD)/%_timing.hash: $(BUILD)/%.odb FORCE
+	$(call hash_inputs,$< $(LAYOUT_CORNERS) flow/report_stage.tcl,$(wires_$*) $(layout_version))
+
+$(BUILD)/%_timing.rpt: $(BUILD)/%_timing.hash
+	REPORT_DB=$(BUILD)/$*.odb REPORT_FILE=$@ REPORT_WIRES=$(wires_$*) \
+	  $(layout_run) -log $(BUILD)/$*_report.log flow/report_stage.tcl > /dev/null \
+	  || { tail -30 $(BUILD)/$*_report.log; exit 1; }
+	@sed -n "/^Design/,/^Clock buffers/p" $@
+
+# Fill, spare-cell map, DEF and netlist, from the routed database or, with ECO=1, the ECO's
+FINISH_INPUT := $(BUILD)/$(if $(filter 1,$(ECO)),eco,route).odb
+
+$(BUILD)/final.hash: $(FINISH_INPUT) FORCE
+	$(call hash_inputs,$< $(LAYOUT_COMMON) flow/finish.tcl flow/spares.tcl,$(layout_version))
+
+$(BUILD)/final.odb: $(BUILD)/final.hash
+	FINISH_INPUT=$(FINISH_INPUT) $(call layout_stage,finish)
+
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+
+# GDS by KLayout, the cells' layouts merged in; the arrays ship with abstracts only and stay empty cells
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py
+	klayout -zz -rd def_file=$(BUILD)/final.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) -rd top=scrub_engine \
+	  -r flow/stream_gds.py > $(BUILD)/final_gds.log 2>&1 || { tail -20 $(BUILD)/final_gds.log; exit 1; }
+	@grep -h "stream_gds:" $(BUILD)/final_gds.log
+
+# Four-state simulation: no control output unknown after each reset
+four-state:
+	$(four_state_run)

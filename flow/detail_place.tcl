@@ -15,3 +15,4 @@ check_placement -verbose
 
 write_db $build/placed.odb
 write_def $build/placed.def
+write_verilog $build/placed.v

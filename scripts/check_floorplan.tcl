@@ -75,7 +75,7 @@ proc dft_clock_root {net} {
 
 # Driving instance of a net, looking back through buffers and inverters
 proc dft_driver_behind_buffers {net} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       return ""
@@ -413,7 +413,7 @@ set unreached 0
 foreach inst $scan_flops {
   set net [[$inst findITerm SE] getNet]
   set inverted 0
-  for {set depth 0} {$depth < 16 && $net ne "NULL" && [$net getBTermCount] == 0} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL" && [$net getBTermCount] == 0} {incr depth} {
     set driver [$net getFirstOutput]
     set net NULL
     if {$driver ne "NULL" && [regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName] -> kind]} {
@@ -421,7 +421,7 @@ foreach inst $scan_flops {
       set inverted [expr {$inverted ^ ($kind eq "INV")}]
     }
   }
-  if {$net eq "NULL" || $inverted || [[$net get1stBTerm] getName] ne "scan_en"} {
+  if {$net eq "NULL" || $inverted || [$net getBTermCount] == 0 || [[$net get1stBTerm] getName] ne "scan_en"} {
     incr unreached
   }
 }

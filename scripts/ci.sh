@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+# Runs every check of continuous integration, goes on past a failure, and ends with the counts.
+cd "$(dirname "$0")/.."
+mkdir -p build
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+step function make signoff-function
+step flow make place
+step early make signoff-early
+step floorplan make check-floorplan
+step vt-share make check-vt
+step utilization make check-utilization
+step equivalence make equiv
+step four-state make four-state
+
+[ ${#failures[@]} -gt 0 ] && echo "failed: ${failures[*]}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
