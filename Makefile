@@ -105,7 +105,7 @@ equiv: $(BUILD)/placed.odb
 
 # Sign-off command: function checks and the early checks of the placed design
 signoff-function:
-	signoff run signoff/scrub_engine.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/scrub_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 signoff-early: $(BUILD)/placed.odb
 	signoff run signoff/scrub_engine.toml --early $(BUILD)/placed.def --out build/signoff/early

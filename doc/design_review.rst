@@ -46,8 +46,9 @@ First review
      - serious
      - Count 0 means free, a touched bit, the ageing walk on idle port cycles, a flush command,
        report kind incomplete.
-     - Bench ``errors`` (collision then completion, duplicate member) and ``maintenance``
-       (stranded entry freed by the walk, flush at pass end, reset mid-pass then a new pass).
+     - Bench ``errors`` (collision then completion, duplicate member), ``maintenance``
+       (stranded entry freed by the walk, flush at pass end) and ``resets`` (reset mid-pass then a
+       new pass).
    * - 4
      - A 32-row map period holds 153.6 stripes, so a stripe spans the period boundary and never
        reaches ten.

@@ -152,7 +152,8 @@ Tags and contexts
 The tag is ``{drive[5:0], chunk[23:0], beat[9:0]}``. A chunk is 64 KiB on one drive,
 ``beat[9:3]`` is the sector in the chunk and ``beat[2:0]`` the beat in the sector (eight beats of
 64 bytes make a 512-byte sector). Drives are numbered 0 to 47. Drive d belongs to group
-``d / 12`` and is served by lane ``(d / 12) mod LANES``, in context ``d mod 12`` of that lane. At
+``d / 12`` and is served by lane ``(d / 12) mod LANES``, in context ``d mod 12`` of that lane.
+Drive numbers 48 to 63 belong to no lane and are dropped as foreign by every lane. At
 four lanes, lane l serves drives 12l to 12l+11. At fewer lanes a lane serves two groups, and the
 source must not interleave two drives that share a context.
 
@@ -170,7 +171,7 @@ counters (register ``LANE_DROPS``).
    * - ``beat[2:0]`` = 0, context open
      - The open sector is abandoned and ``sequence`` counts it once. Then as below.
    * - ``beat[2:0]`` = 0, lookup busy
-     - The context has a map lookup outstanding for another row (see `Map`_). The beat is dropped,
+     - The context has a map lookup outstanding for another drive or row (see `Map`_). The beat is dropped,
        ``busy`` counts it and the context stays closed.
    * - ``beat[2:0]`` = 0, otherwise
      - The context opens a sector with this chunk and sector number and expects beat 1 next.
@@ -347,10 +348,11 @@ The map holds one 16-bit entry ``{stripe[11:0], member[3:0]}`` for each chunk ro
 * word ``row * 6 + drive[5:3]`` (0 to 239),
 * field ``drive[2:1]``, bits [16f+15:16f] of the 64-bit word.
 
-Each context keeps the entry of the row of its current chunk. On beat 0 of a sector whose row
-differs from the kept row, or when no valid entry is kept, the context asks the map again. Until the
-reply arrives, a close of that context waits at the head of the close queue, and the context opens
-no sector of another row (such a beat 0 is dropped and counted as ``busy``). A context has one
+Each context keeps the entry of the drive and row of its current chunk. On beat 0 of a sector whose
+drive or row differs from the kept ones, or when no valid entry is kept, the context asks the map
+again. The drive matters at fewer than four lanes, where two drives share a context. Until the reply
+arrives, a close of that context waits at the head of the close queue, and the context opens no
+sector of another drive or row (such a beat 0 is dropped and counted as ``busy``). A context has one
 lookup outstanding at most.
 
 Firmware loads the map only while the lanes are quiet and no lookup is outstanding, for example

@@ -177,6 +177,10 @@ offered to it, so an update waits for one cycle at most after the unit has been 
 into a gated unit are levels, or pulses of two cycles that the unit's enable includes. The shared
 gate is open whenever a lane or bank is busy, so their events always find it open.
 
+Each bank's walk timer (a 16-bit counter and its "step due" bit) also sits on the ungated branch,
+beside the enable register. Behind the bank gate it would hold all eight gates open whenever
+``WALK_INTERVAL`` is not zero, and firmware may leave the walk on between passes.
+
 ``clk_csr`` has one domain of a few hundred flops with no gate.
 
 The macros are clocked with their bank's registers and count in the 60 ps skew. Their 50 ps hold at
@@ -224,6 +228,78 @@ Macro area is 26,685 um2. The kit gives one typical view, with the read data 218
 and 50 ps setup and hold, which we time with a 10% derate. Figures that rest on it are estimates.
 The kit's simulation model ORs a write into the old word, so the testbench uses its own model with
 the same ports.
+
+Size
+----
+
+The plan put the engine at about 80,000 cells with four lanes. The first synthesis at 1.4 GHz
+(slow corner, LVT, RVT and SLVT, registers kept as written) gave these counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - ``LANES``
+     - Cells
+     - Registers
+     - Lane
+     - Crossbar
+   * - 4
+     - 128,889
+     - 42,202
+     - 19,660 each
+     - 11,718
+   * - 3
+     - 106,745
+     - 
+     - 19,530 each
+     - 7,146
+   * - 2
+     - 84,250
+     - 26,790
+     - 19,802 each
+     - 5,507
+
+The lane is larger than planned, because the update queue of twelve sectors (about 4,000 cells) was
+added after the second review and the two queues' read selects cost about 3,000 more. The eight
+banks take about 35,500 cells together. Two lanes come nearest the planned 80,000, so the engine is
+built with ``LANES`` = 2, and the planned size is about 84,000 cells. The lanes' share of the
+count for four lanes would also exceed the 110,000 cells that one sign-off level fits on this
+machine. Throughput stays one beat per lane per cycle, 179 GB/s for the two lanes. The counts for
+three lanes and the per-unit split come from a synthesis with the hierarchy kept.
+
+Floorplan
+---------
+
+The width comes from the macro row and the height from 63% utilization. With flops counted at the
+size of their scan flops, the cells take 15,988 um2 and the macros 26,685 um2, so the core needs
+67,730 um2. The row holds 16 macros of 16.72 um and eight channels of 12.0 um, plus a west strip of
+12.0 um, which gives a core width of 375.7 um. The core is therefore 375.7 x 180.4 um (ratio 2.08,
+die 380.1 x 184.7 um with its margins, ratio 2.06).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Content
+   * - macro row, 49.7 to 133.7 um
+     - P and Q memories of the eight banks, P mirrored to face east and Q facing west, the bank's
+       logic in the 12 um channel between them, neighbouring banks back to back
+   * - north band, 48.8 um
+     - Pins of lanes 0 and 1 on the north edge; state memories of the even banks against the row;
+       map memory 0 at the west end
+   * - south band, 47.5 um
+     - State memories of the odd banks against the row; map memory 1 at the west end
+   * - west edge
+     - Report, register port, test, clocks and resets
+
+Both lanes have their pins on the north edge, as the requirements place lanes 0 and 1 there. No
+fences are set, so the placer spreads the logic by its connections. In the first placed run the
+flops of lane 0 had their centre at (86, 97) um and those of lane 1 at (288, 147) um, so each lane
+fills its half of the die across both bands and the channels, and the crossbar sits in the middle of
+the row (its flops' centre at (200, 72) um). The channels are 12.0 um wide, under 14 um, so their
+tap cells are placed by script.
 
 Timing budget
 -------------

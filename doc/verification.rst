@@ -165,8 +165,8 @@ From the fifth core edge after ``rst_core_n`` asserts, ``lane_ready`` and ``rpt_
 known at every edge, and from the third ``clk_csr`` edge after ``rst_csr_n`` asserts so must
 ``csr_ack``. ``rpt_data`` and ``csr_rdata`` must be known while their valid is high, and
 ``scan_out`` always. After both resets it reads ``ID``, writes one map word, sends one sector and
-flushes, and expects one report. ``tests/four_state/run.sh`` runs the three orders with the
-four-state simulator given in ``SIM`` (see ``tools/``) and exits with 1 on any failure. On a copy
+flushes, and expects one report. ``make four-state`` runs the three orders with the four-state
+simulator (see ``tools/``) and exits with 1 on any failure. On a copy
 of the RTL whose ``lane_ready`` register had lost its reset, every order failed with
 ``lane_ready`` unknown after the reset.
 
