@@ -88,7 +88,7 @@ $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 
 # Checks of the placed design against the floorplan and scan targets, the Vt share and utilization
 check_env = DESIGN_DB=$(BUILD)/placed.odb FLOORPLAN_DB=$(BUILD)/floorplan.odb
-.PHONY: check-floorplan check-vt check-utilization equiv four-state ci signoff-function signoff-early
+.PHONY: check-floorplan check-vt check-utilization equiv four-state ci signoff-function signoff-early signoff
 
 check-floorplan: $(BUILD)/placed.odb
 	$(check_env) $(layout_run) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl
@@ -151,7 +151,7 @@ $(BUILD)/%_timing.rpt: $(BUILD)/%_timing.hash
 	REPORT_DB=$(BUILD)/$*.odb REPORT_FILE=$@ REPORT_WIRES=$(wires_$*) \
 	  $(layout_run) -log $(BUILD)/$*_report.log flow/report_stage.tcl > /dev/null \
 	  || { tail -30 $(BUILD)/$*_report.log; exit 1; }
-	@sed -n "/^Design/,/^Clock buffers/p" $@
+	@sed -n "/^Hold and removal in shift/,/^Clock buffers/p" $@
 
 # Fill, spare-cell map, DEF and netlist, from the routed database or, with ECO=1, the ECO's
 FINISH_INPUT := $(BUILD)/$(if $(filter 1,$(ECO)),eco,route).odb
@@ -173,3 +173,13 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py
 # Four-state simulation: no control output unknown after each reset
 four-state:
 	$(four_state_run)
+
+# The README's layout picture, drawn from the final DEF at 0.3 um a pixel
+doc/layout.png: $(BUILD)/final.def flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen \
+	  timeout 600 openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/doc_picture.log 2>&1
+	@test -s $@
+
+# Whole sign-off of the routed design, and the project's own checks of it
+signoff: finish
+	signoff run signoff/scrub_engine.toml --out build/signoff/scrub_engine

@@ -129,6 +129,14 @@ Ports
      -
      - Scan chain outputs, tied low in the RTL and connected when the chains are stitched
 
+Test ports
+----------
+
+``scan_en`` and ``scan_mode`` are 0 in functional operation. They change only while both clocks are
+stopped or run at the scan shift rate of 100 MHz, so a change of ``scan_en`` is followed by at least
+10 ns before the next ``clk_core`` edge. The flow's constraints rest on this rule: they give the
+paths from ``scan_en`` two core periods (1.43 ns), which the 10 ns covers.
+
 Lane protocol
 -------------
 

@@ -16,6 +16,6 @@ proc take_picture {} {
   gui::set_display_controls "Layers/*" visible false
   gui::set_display_controls "Layers/M4" visible true
   gui::set_display_controls "Layers/M5" visible true
-  save_image -resolution 0.25 $::env(PICTURE_PNG)
+  save_image -resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}] $::env(PICTURE_PNG)
 }
 gui::show take_picture false
