@@ -50,6 +50,18 @@ Result
      - +43.6
      - +104.9
 
+The worst endpoint of each unit, from ``build/flow/placed_timing.rpt`` (required, arrival, slack
+in ps)::
+
+    gen_lane[0].u_lane.u_locate.row[4]/D            664.42  635.79   28.64
+    gen_bank[7].u_bank.write_collide/D              663.45  611.98   51.47
+    u_crossbar.select[5]/D                          657.61  555.36  102.25
+    u_report.out_word[10]/D                         664.50  620.86   43.64
+    u_csr.read_data[19]/D                           657.63  552.77  104.86
+
+The lane's worst path ends at the chunk's row from the division by 40, and the bank's at its
+collision flag.
+
 TNS is 0, utilization after placement 64.7%, and 4.7% of the 97,770 placed cells are SLVT. The
 chains are 15 of 1,788 or 1,789 flops in ``clk_core`` and one of 80 in ``clk_csr``. Spare cells take
 2.9% of cell area after repair. Two of 124 logic squares of 25 um (``6_3`` and ``6_4``, a strip under
