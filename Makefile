@@ -130,7 +130,7 @@ $(BUILD)/global_route.odb: $(BUILD)/route.odb
 
 $(BUILD)/route.odb: $(BUILD)/route.hash
 	$(call layout_stage,route)
-	@grep -h "route: after global routing\|DRT-0199\|DRT-9910" $(BUILD)/route.log | tail -3
+	@grep -h "^route:" $(BUILD)/route.log
 
 $(BUILD)/eco.hash: $(BUILD)/route.odb FORCE
 	$(call hash_inputs,$< $(LAYOUT_CORNERS) flow/eco.tcl,ROUTE_THREADS=$(ROUTE_THREADS) $(layout_version))

@@ -1,0 +1,101 @@
+# Clock tree stage: first-level gates at the root, tree on M5, arrays on their own gate's leaves, repair at both corners
+
+set stage_input $::env(BUILD)/placed.odb
+source flow/open.tcl
+source flow/corners.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc plain_name {object} {
+  string map {\\ {}} [$object getName]
+}
+
+# First-level gates
+# One gate for each lane, each bank and the shared logic, found by name; the lane count comes from the ports.
+set lanes [llength [get_ports {lane_valid[*]}]]
+set gate_pattern {^(gen_lane\[\d+\]\.u_lane\.u_gate|gen_bank\[\d+\]\.u_bank\.u_gate|u_gate_shared)\.u_icg$}
+set first_gates {}
+foreach inst [$block getInsts] {
+  if {[regexp $gate_pattern [plain_name $inst]]} {
+    lappend first_gates $inst
+  }
+}
+set banks [llength [lsearch -all -regexp [lmap inst $first_gates { plain_name $inst }] {^gen_bank}]]
+if {[llength $first_gates] != $lanes + $banks + 1 || $banks == 0} {
+  error "cts: found [llength $first_gates] first-level gates for $lanes lanes and $banks banks"
+}
+
+# The gates stand in a column in the west strip, either side of clk_core's pin, so that they all see the
+# clock at one time and each gated subtree carries its unit's share of the trunk east along the macro row.
+set clock_pin [lindex [[$block findBTerm clk_core] getBPins] 0]
+set pin_y [expr {([[$clock_pin getBBox] yMin] + [[$clock_pin getBBox] yMax]) / 2}]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set gate_x [expr {[$core xMin] + round(1.08 * $dbu)}]
+set index 0
+foreach inst [lsort -command {apply {{a b} { string compare [plain_name $a] [plain_name $b] }}} $first_gates] {
+  set offset [expr {(($index + 1) / 2) * ($index % 2 ? 1 : -1)}]
+  $inst setLocation $gate_x [expr {(($pin_y / $row_height) + $offset) * $row_height}]
+  $inst setPlacementStatus PLACED
+  incr index
+}
+detailed_placement
+
+# The tree builder and the repairs would otherwise carry the gates back beside their units
+foreach inst $first_gates {
+  $inst setPlacementStatus FIRM
+}
+
+# Gate of each array, to check the tree against
+set array_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set array_gates $inst [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+  }
+}
+
+# Tree
+set_wire_rc -clock -layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew 40 -no_inverters -no_gate_clones
+
+# Arrays on the register tree
+# The tree builder gives each array a leaf of its own inside its gate's subtree, balanced with the registers
+# there. The buffers above every array's leaf must lead back to that same gate, or the array is clocked apart.
+proc gate_above {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set inst [[$net getFirstOutput] getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+dict for {array gate} $array_gates {
+  set leaf [[$array findITerm clk] getNet]
+  if {[gate_above $leaf] ne $gate} {
+    error "cts: [plain_name $array] is not clocked below [plain_name $gate]"
+  }
+  puts "cts: [plain_name $array] on [$leaf getName] below [plain_name $gate]"
+}
+
+# Timing on the tree
+estimate_parasitics -placement
+read_constraints_on_tree
+estimate_parasitics -placement
+
+# Repair
+# The arrays need 50 ps of hold at every corner, so the delay cells are freed for hold repair alone.
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+repair_timing -hold -hold_margin 5
+set_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+detailed_placement
+check_placement -verbose
+
+write_db $build/cts.odb
+write_def $build/cts.def
