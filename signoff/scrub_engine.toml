@@ -2,10 +2,13 @@ include = "signoff/scrub_engine.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/scrub_engine.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$flow/synth/scrub_engine.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -37,3 +40,44 @@ reason = "scan flops and chains are inserted in the layout flow; the RTL declare
 workload = "test=workload"
 from_ns = "full_from_ns"
 to_ns = "full_to_ns"
+
+[[allow]]
+what = "constant_output"
+names = ["rpt_data[34]", "rpt_data[35]", "rpt_data[36]", "rpt_data[37]", "rpt_data[38]", "rpt_data[39]", "rpt_data[40]", "rpt_data[41]", "rpt_data[42]", "rpt_data[43]", "rpt_data[44]", "rpt_data[45]", "rpt_data[46]", "rpt_data[47]", "rpt_data[48]", "rpt_data[49]", "rpt_data[50]", "rpt_data[51]", "rpt_data[52]", "rpt_data[53]", "rpt_data[54]", "rpt_data[55]"]
+reason = "reserved bits of the report word, 0 by the interface document"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "registers are word-aligned and the interface document ignores the byte address bits"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.core_ack", "u_csr.u_port.request_core"]
+reason = "request and acknowledge of the four-phase register handshake, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_csr_n"]
+to = ["u_reset_csr.meta_n", "u_reset_csr.stable_n"]
+modes = ["func"]
+reason = "register port reset pin, asserted asynchronously and released through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_core.meta_n", "u_reset_core.stable_n", "u_reset_core_csr.meta_n", "u_reset_core_csr.stable_n"]
+modes = ["func"]
+reason = "core reset pin, synchronized in the core domain and copied onto clk_csr for the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.read_data"]
+to = ["u_csr.u_port.rdata"]
+reason = "read data held by the core while its acknowledge is high; loaded when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.u_port.write_pin", "u_csr.u_port.word_pin", "u_csr.u_port.data_pin"]
+to = ["u_csr.sample_write", "u_csr.sample_word", "u_csr.sample_data", "scan_out"]
+reason = "request fields held by the master while csr_req is high; sampled after the synchronized request"
