@@ -21,4 +21,4 @@ The mutant build fails inside the sign-off command. The drawn mutant is a bit of
 input data register, which the command's mutated netlist writes as a blocking assignment in an
 ``always @*`` beside the register's non-blocking load, and Verilator refuses that for a variable wider
 than 64 bits. The design is not changed for it: the check stays open as a ``tool:`` row, and planted
-faults under ``tests/faults`` stand in.
+faults under the command's ``faults`` check are to stand in.
