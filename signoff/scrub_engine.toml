@@ -81,3 +81,55 @@ scheme = "qualified"
 from = ["u_csr.u_port.write_pin", "u_csr.u_port.word_pin", "u_csr.u_port.data_pin"]
 to = ["u_csr.sample_write", "u_csr.sample_word", "u_csr.sample_data", "scan_out"]
 reason = "request fields held by the master while csr_req is high; sampled after the synchronized request"
+
+[[fault]]
+patch = "tests/faults/ready_threshold.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/context_busy_rule.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/hash_address_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/q_coefficient.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/map_invalidate.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/crossbar_pointer.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bank_merge_count.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/walk_compare.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/report_full_flag.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_clear_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/drop_saturation.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ack_reset_guard.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/control_step_reset.patch"
+fails = "bench"

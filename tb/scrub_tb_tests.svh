@@ -220,6 +220,14 @@
     csr_write(REG_LANE_DROPS, 32'h0000_0001);
     check_registers();
 
+    // a drop counter stops at 255
+    repeat (260)
+      stim.push_beat(0, stim.make_tag(stim.foreign_drive(0), 40 * stim.work_period + stim.work_row, 0, 0),
+                     stim.random_beat(stim.random64()), 0);
+    wait_lanes(2000);
+    wait_cycles(50);
+    check_registers();
+
     // the first cycle after each reset
     pulse_csr_reset(2);
     csr_check(REG_ID);
@@ -488,6 +496,23 @@
     drain(20000);
     flush_all();
     check_registers();
+
+    // a map write alone drops the entries that the contexts keep: the row turns spare, so the
+    // next sectors of every drive are folded and dropped
+    stim.layout_spares();
+    load_map(1, stim.work_row, stim.work_row);
+    for (int l = 0; l < lanes; l++)
+      for (int c = 0; c < 12; c++) begin
+        for (int b = 0; b < 8; b++)
+          stim.member_data[0][b] = stim.random_beat(stim.random64());
+        stim.push_sector(l, stim.drive_of(l, c), 40 * stim.work_period + stim.work_row, 3, 0,
+                         '{0, 1, 2, 3, 4, 5, 6, 7}, 0);
+      end
+    wait_lanes(5000);
+    wait_cycles(200);
+    check_registers();
+    flush_all();
+    check_registers();
   endtask
 
   // ------------------------------------------------------------------
@@ -586,6 +611,49 @@
       wait_cycles(300);
     end
     wait_cycles(2600);
+    drain(20000);
+    csr_write(REG_WALK_INTERVAL, 0);
+    check_registers();
+
+    walk_spacing(2);
+  endtask
+
+  // The walk visits one word every N cycles. Two stranded entries of one bank, 64 words apart
+  // (sectors 48 and 112 of one stripe), are reported at visits 64 N apart, modulo a whole walk.
+  task automatic walk_spacing(int interval);
+    longint seen [2];
+    longint waited;
+    longint gap;
+    longint walk_cycles;
+    bit [6:0] sectors [2] = '{7'd48, 7'd112};
+
+    csr_write(REG_WALK_INTERVAL, interval);
+    foreach (sectors[i])
+      stim.add_stripe_sector(stim.work_period, stim.work_first, sectors[i], 10'h1FF, -1, stim.new_salt());
+    stim.emit(0, 0);
+    seen = '{-1, -1};
+    waited = 0;
+    while ((seen[0] < 0 || seen[1] < 0) && waited < 1200 * interval) begin
+      @(posedge clk_core);
+      waited++;
+      if (rpt_valid === 1'b1 && rpt_ready && rpt_data[63:62] == KIND_INCOMPLETE &&
+          rpt_data[33:15] == 19'(stim.work_period) && rpt_data[14:7] == 8'(stim.work_first))
+        foreach (sectors[i])
+          if (rpt_data[6:0] == sectors[i])
+            seen[i] = waited;
+    end
+    if (seen[0] < 0 || seen[1] < 0)
+      fail("the walk did not report both stranded entries");
+    else begin
+      walk_cycles = 256 * interval;
+      gap = (seen[1] > seen[0]) ? seen[1] - seen[0] : seen[0] - seen[1];
+      gap = gap % walk_cycles;
+      $display("walk: stranded entries 64 words apart reported %0d cycles apart (modulo %0d)", gap, walk_cycles);
+      if (!(gap >= 64 * interval - 4 && gap <= 64 * interval + 4) &&
+          !(gap >= 192 * interval - 4 && gap <= 192 * interval + 4))
+        fail($sformatf("walk steps are not %0d cycles apart: entries 64 words apart reported %0d cycles apart",
+                       interval, gap));
+    end
     drain(20000);
     csr_write(REG_WALK_INTERVAL, 0);
     check_registers();
@@ -712,6 +780,149 @@
     drain(100000);
     flush_all();
     check_registers();
+
+    queue_threshold(bank);
+  endtask
+
+  function automatic int spare_context(int lane);
+    for (int c = 0; c < 12; c++)
+      if (!member_drive_of_lane(lane, c))
+        return c;
+    return -1;
+  endfunction
+
+  // The room of the update path hides the threshold, since a lane with threshold 2 and one more
+  // place there stops after as many closes. Spare sectors show it: they leave the close queue
+  // without room, unless a close waits at its head. Behind a stopped bank, closes and spare
+  // sectors in turn are held from the first close that finds no room, so the third held entry,
+  // on which lane_ready falls, is a close.
+  task automatic queue_threshold(int bank);
+    bit stopped [LANE_LIMIT];
+    bit last_spare [LANE_LIMIT];
+    int spare [LANE_LIMIT];
+    int closes [LANE_LIMIT];
+    int chunk;
+
+    chunk = 40 * stim.work_period + stim.work_row;
+    for (int l = 0; l < LANE_LIMIT; l++) begin
+      stopped[l] = (l >= lanes);
+      closes[l] = 0;
+      spare[l] = (l < lanes) ? spare_context(l) : 0;
+      if (spare[l] < 0)
+        fail($sformatf("lane %0d has no spare drive on the workload row", l));
+    end
+    block_bank(bank);
+    for (int step = 0; step < 100; step++) begin
+      bit any;
+      any = 0;
+      for (int l = 0; l < lanes; l++)
+        if (!stopped[l]) begin
+          last_spare[l] = step % 2;
+          if (last_spare[l])
+            stim.add_spare(12 * l + spare[l], chunk, step % 128);
+          else begin
+            int members [$];
+            for (int c = 0; c < 12; c++)
+              if (member_drive_of_lane(l, c))
+                members.push_back(c);
+            add_bank_member(12 * l + members[closes[l] % members.size()], bank,
+                            12 + (closes[l] / members.size()) % 4);
+            closes[l]++;
+          end
+          any = 1;
+        end
+      if (!any)
+        break;
+      stim.emit(0, 0);
+      wait_lanes(200);
+      wait_cycles(40);
+      for (int l = 0; l < lanes; l++)
+        if (!stopped[l] && lane_ready[l] !== 1'b1) begin
+          stopped[l] = 1;
+          if (last_spare[l])
+            fail($sformatf("lane %0d dropped lane_ready with two entries held, a close and a spare sector", l));
+        end
+    end
+    for (int l = 0; l < lanes; l++)
+      if (!stopped[l])
+        fail($sformatf("lane %0d never stopped behind a stopped bank", l));
+    ready_hold = 0;
+    drain(100000);
+    flush_all();
+    check_registers();
+  endtask
+
+  // Each bank takes the lanes round-robin. Collisions from every lane pile up behind one
+  // open entry while rpt_ready is low, and once it rises their reports must alternate between the
+  // lanes, since one bank's reports leave in the order in which it took the updates.
+  task automatic bank_rotation();
+    int stripe;
+    int sector;
+    int period;
+    int member [LANE_LIMIT];
+    int order [$];
+    int left [LANE_LIMIT];
+    int run;
+    longint waited;
+
+    stripe = stim.work_first;
+    sector = stim.random_below(16);
+    period = stim.work_period + 1 + stim.random_below(1000);
+    for (int l = 0; l < lanes; l++) begin
+      member[l] = -1;
+      for (int m = 9; m >= 0; m--)
+        if (stim.lane_of(stim.member_drive[stripe][m]) == l)
+          member[l] = m;
+    end
+
+    // the entry, opened long before the collisions
+    stim.make_stripe_data(period, stripe, sector, stim.new_salt());
+    stim.add_members(period, stripe, sector, 10'(1 << member[0]));
+    stim.emit(0, 0);
+    wait_lanes(2000);
+    wait_cycles(200);
+
+    // twelve collisions from each lane, in later periods
+    ready_hold = 1;
+    for (int k = 0; k < 12; k++)
+      for (int l = 0; l < lanes; l++) begin
+        stim.make_stripe_data(period + 1 + 100 * l + k, stripe, sector, stim.new_salt());
+        stim.add_members(period + 1 + 100 * l + k, stripe, sector, 10'(1 << member[l]));
+      end
+    stim.emit(0, 0);
+    wait_lanes(5000);
+    wait_cycles(300);
+    ready_hold = 0;
+
+    waited = 0;
+    while (order.size() < 12 * lanes && waited < 5000) begin
+      @(posedge clk_core);
+      waited++;
+      if (rpt_valid === 1'b1 && rpt_ready && rpt_data[63:62] == KIND_COLLISION &&
+          rpt_data[14:0] == {8'(stripe), 7'(sector)})
+        order.push_back((int'(rpt_data[33:15]) - period - 1) / 100);
+    end
+    if (order.size() < 12 * lanes)
+      fail($sformatf("%0d of %0d collision reports left the port", order.size(), 12 * lanes));
+    for (int l = 0; l < LANE_LIMIT; l++)
+      left[l] = (l < lanes) ? 12 : 0;
+    run = 0;
+    foreach (order[i]) begin
+      bit others;
+      run = (i > 0 && order[i] == order[i-1]) ? run + 1 : 1;
+      others = 0;
+      for (int l = 0; l < lanes; l++)
+        if (l != order[i] && left[l] > 0)
+          others = 1;
+      if (run > 2 && others) begin
+        fail($sformatf("bank took %0d updates in a row from lane %0d while another lane waited", run, order[i]));
+        break;
+      end
+      left[order[i]]--;
+    end
+    drain(20000);
+    flush_all();
+    check_registers();
   endtask
 
   task automatic test_queue();
@@ -747,6 +958,7 @@
     check_registers();
 
     test_queue_boundary();
+    bank_rotation();
 
     // aligned closes with bursts of back-pressure
     for (int l = 0; l < lanes; l++)
@@ -775,6 +987,14 @@
     bit [31:0] value;
 
     power_on();
+
+    // a reset in the initialization that follows a reset
+    for (int k = 0; k < 3; k++) begin
+      pulse_core_reset(4);
+      wait_cycles(20 + 100 * k + stim.random_below(40));
+      pulse_core_reset(4);
+      wait_ready(2000);
+    end
     setup_workload_map(0);
 
     // a report on offer is withdrawn by the reset
