@@ -106,6 +106,7 @@ module scrub_engine_tb;
   int core_release_edges;
   bit core_initializing;
   longint core_reset_count;
+  bit core_reset_acted;
   longint csr_reset_count;
   bit saw_prev_report;
   bit prev_rpt_valid;
@@ -160,6 +161,7 @@ module scrub_engine_tb;
     core_release_edges = 0;
     core_initializing = 1;
     core_reset_count = 0;
+    core_reset_acted = 0;
     csr_reset_count = 0;
     saw_prev_report = 0;
     prev_rpt_valid = 0;
@@ -225,6 +227,8 @@ module scrub_engine_tb;
       end else if (rpt_valid !== 1'b0 && core_reset_count > 0)
         fail("rpt_valid rose during initialization");
     end
+    if (rst_core_n && core_reset_edges > 0)
+      core_reset_acted = 1;
     if (rst_core_n)
       core_reset_edges = 0;
 
@@ -273,7 +277,9 @@ module scrub_engine_tb;
     end
 
     // report port
-    if (rpt_valid === 1'b1 && rpt_ready) begin
+    // A transfer counts only after the first core reset has ended: before that the report register
+    // holds whatever state the simulation started from.
+    if (rpt_valid === 1'b1 && rpt_ready && core_reset_acted) begin
       string text;
       reports++;
       if (verbose)
