@@ -14,3 +14,8 @@ set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram_256x128 */fak
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+
+# Clock transitions
+# The tree is built to keep every clock pin's transition under 60 ps at SS, which the own slew check
+# measures on the final layout
+set_max_transition 60 -clock_path [all_clocks]

@@ -89,7 +89,10 @@ if {$ratio < 2.0 || $ratio > 2.3} {
 }
 set channel [snap $channel $site_width]
 set west_strip [snap $west_strip $site_width]
-set bank_pitch [expr {ceil((2 * $sig_width + $channel) / $site_width) * $site_width}]
+# Neighbouring arrays keep the wide-metal spacing of M4 (0.072 um) between their obstructions
+set array_gap 0.096
+set channel [expr {$channel - ceil($array_gap / $site_width) * $site_width}]
+set bank_pitch [expr {ceil((2 * $sig_width + $channel + $array_gap) / $site_width) * $site_width}]
 set core_width [expr {$west_strip + $banks * $bank_pitch}]
 set rows [expr {round($total_area / ($utilization * $core_width) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
@@ -122,14 +125,15 @@ dict for {bank inst} $p_arrays {
 # State arrays stand against the row over their bank's channel, facing it, in alternate bands
 dict for {bank inst} $state_arrays {
   set x [expr {[dict get $channel_x $bank] + $channel}]
-  set y [expr {$bank % 2 == 0 ? $row_top : $row_y - $state_height}]
+  set y [expr {$bank % 2 == 0 ? $row_top + $array_gap : $row_y - $state_height - $array_gap}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
 }
 
 # Map arrays at the west ends of the lane bands, against the row and facing east
 set map_x [expr {$core_llx + $west_strip}]
-place_macro -macro_name [[dict get $map_arrays 0] getName] -location [list $map_x $row_top] -orientation MY -exact
-place_macro -macro_name [[dict get $map_arrays 1] getName] -location [list $map_x [expr {$row_y - $map_height}]] \
+place_macro -macro_name [[dict get $map_arrays 0] getName] -location [list $map_x [expr {$row_top + $array_gap}]] \
+  -orientation MY -exact
+place_macro -macro_name [[dict get $map_arrays 1] getName] -location [list $map_x [expr {$row_y - $map_height - $array_gap}]] \
   -orientation MY -exact
 
 # Rows and taps
@@ -137,7 +141,7 @@ place_macro -macro_name [[dict get $map_arrays 1] getName] -location [list $map_
 # than the tap step, so any row piece that the tap insertion leaves without a tap gets one in its middle.
 set halo 1.08
 set band [expr {min($core_ury - $row_top, $row_y - $core_lly)}]
-if {$band < max($state_height, $map_height) + $halo} {
+if {$band < max($state_height, $map_height) + $array_gap + $halo} {
   error "floorplan: lane bands of $band um cannot hold the state and map arrays"
 }
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

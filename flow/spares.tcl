@@ -233,12 +233,30 @@ proc ::spares::run {} {
     # A set goes to the cell nearest the centre of its square's logic. The
     # centre itself can fall on a macro between two channels, and legalizing
     # would then carry the set out of its square.
+    # Cells near the square's edge are passed over, because legalizing can push
+    # a set that starts there into the next square.
+    set margin_low [expr {round(1.5 * $dbu)}]
+    set margin_high [expr {round(9.0 * $dbu)}]
     set sites {}
     foreach key [lsort -dictionary [array names logic_count]] {
       set center_x [expr {$logic_x($key) / $logic_count($key)}]
       set center_y [expr {$logic_y($key) / $logic_count($key)}]
-      set best_distance inf
+      lassign [split $key _] column row
+      set square_x [expr {[$core xMin] + $column * $square}]
+      set square_y [expr {[$core yMin] + $row * $square}]
+      set inner {}
       foreach cell $logic_cells($key) {
+        lassign $cell x y
+        if {$x >= $square_x + $margin_low && $x <= $square_x + $square - $margin_high
+            && $y >= $square_y + $margin_low && $y <= $square_y + $square - $margin_low} {
+          lappend inner $cell
+        }
+      }
+      if {[llength $inner] == 0} {
+        set inner $logic_cells($key)
+      }
+      set best_distance inf
+      foreach cell $inner {
         lassign $cell x y
         set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
         if {$distance < $best_distance} {
