@@ -318,3 +318,18 @@ a lane closes a sector every eight cycles, so the banks see 0.5 updates a cycle 
 eight. The ten members of a stripe-sector all go to one bank, and with the lanes in step a burst of
 closes can reach one bank together. The update queue of twelve holds such a burst, so the close
 queue keeps draining and ``lane_ready`` stays high.
+
+Power
+-----
+
+The grid has M1 and M2 rails under the rows, M5 and M6 straps, and M7, M8 and M9 straps over the
+whole core. The block's supply pins are its M9 straps, vertical, 1.6 um wide on a 21.6 um pitch
+for each rail. The arrays' M4 supply bars are reached from the M5 straps above them.
+
+The chip feeds the block from its bump field. Each rail has bumps on a 50 um grid, VDD at
+x = 25 + 50i um and VSS at x = 50 + 50i um, both at y = 25 + 50j um from the block's lower-left
+corner, and a bump meets the block on the nearest M9 strap of its rail. The sign-off drop analysis
+takes exactly these points as the only sources (32 for VDD and 28 for VSS), rather than the whole
+length of every strap, and holds each rail to 3% of the supply with the arrays at their estimated
+power (256x128 at 2.5 mW, 256x64 at 1.5 mW, 256x32 at 1.0 mW). The drop in the chip's own bump and
+package network comes on top of this and is budgeted by the chip.
