@@ -21,3 +21,6 @@ TOOL_COMMANDS += $(EQUIV_TOOL)
 SIM_TOOL := poppy
 four_state_run = tools/four_state.sh
 TOOL_COMMANDS += $(SIM_TOOL)
+
+# Scan shift simulation of the final netlist
+scan_shift_run = tools/scan_shift.sh
