@@ -88,20 +88,23 @@ $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 
 # Checks of the placed design against the floorplan and scan targets, the Vt share and utilization
 check_env = DESIGN_DB=$(BUILD)/placed.odb FLOORPLAN_DB=$(BUILD)/floorplan.odb
-.PHONY: check-floorplan check-vt check-utilization equiv four-state ci signoff-function signoff-early signoff
+.PHONY: check-floorplan check-vt check-utilization check-routed equiv four-state scan-shift ci signoff-function signoff-early \
+  signoff-faults signoff
 
 check-floorplan: $(BUILD)/placed.odb
 	$(check_env) $(layout_run) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl
 
-check-vt: $(BUILD)/placed.odb
-	DESIGN_DB=$(BUILD)/placed.odb $(layout_run) -log $(BUILD)/check_vt.log scripts/vt_share.tcl
+VT_DB ?= $(BUILD)/placed.odb
+check-vt: $(VT_DB)
+	DESIGN_DB=$(VT_DB) $(layout_run) -log $(BUILD)/check_vt.log scripts/vt_share.tcl
 
 check-utilization: $(BUILD)/floorplan.odb
 	DESIGN_DB=$(BUILD)/floorplan.odb $(layout_run) -log $(BUILD)/check_utilization.log scripts/utilization.tcl
 
-# Equivalence of the placed netlist with the RTL, scan held in functional mode
-equiv: $(BUILD)/placed.odb
-	THREADS=$(THREADS) $(equiv_run) $(BUILD)/synth/scrub_engine.v $(BUILD)/placed.v build/equiv
+# Equivalence of the flow's last netlist with the RTL, scan held in functional mode
+EQUIV_NETLIST ?= $(BUILD)/final.v
+equiv: $(EQUIV_NETLIST)
+	THREADS=$(THREADS) $(equiv_run) $(BUILD)/synth/scrub_engine.v $(EQUIV_NETLIST) build/equiv
 
 # Sign-off command: function checks and the early checks of the placed design
 signoff-function:
@@ -109,6 +112,16 @@ signoff-function:
 
 signoff-early: $(BUILD)/placed.odb
 	signoff run signoff/scrub_engine.toml --early $(BUILD)/placed.def --out build/signoff/early
+
+# Planted faults, each of which a check or a test must catch
+signoff-faults:
+	signoff run signoff/scrub_engine.toml --only faults -j $(THREADS) --out build/signoff/faults
+
+# The routed layout: unrouted nets, supplies, macros, and router violations or negative slack that
+# signoff/pending does not list
+check-routed: $(BUILD)/route.odb $(BUILD)/route_timing.rpt
+	DESIGN_DB=$(BUILD)/route.odb TIMING_REPORT=$(BUILD)/route_timing.rpt ROUTE_LOG=$(BUILD)/route.log \
+	  PENDING=signoff/pending $(layout_run) -log $(BUILD)/check_routed.log scripts/check_routed.tcl
 
 # The test command of continuous integration
 ci:
@@ -174,6 +187,10 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py
 four-state:
 	$(four_state_run)
 
+# Scan shift simulation through every chain of the final netlist
+scan-shift: $(BUILD)/final.v
+	THREADS=$(THREADS) $(scan_shift_run) $(BUILD)/final.v build/scan_shift
+
 # The README's layout picture, drawn from the final DEF at 0.3 um a pixel
 doc/layout.png: $(BUILD)/final.def flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen \
@@ -182,4 +199,4 @@ doc/layout.png: $(BUILD)/final.def flow/picture.tcl
 
 # Whole sign-off of the routed design, and the project's own checks of it
 signoff: finish
-	signoff run signoff/scrub_engine.toml --out build/signoff/scrub_engine
+	bash scripts/signoff.sh

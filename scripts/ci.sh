@@ -22,11 +22,13 @@ step() {
 }
 
 step function make signoff-function
-step flow make place
+step faults make signoff-faults
+step flow make layout
 step early make signoff-early
 step floorplan make check-floorplan
 step vt-share make check-vt
 step utilization make check-utilization
+step routed make check-routed
 step equivalence make equiv
 step four-state make four-state
 
