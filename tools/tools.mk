@@ -24,3 +24,6 @@ TOOL_COMMANDS += $(SIM_TOOL)
 
 # Scan shift simulation of the final netlist
 scan_shift_run = tools/scan_shift.sh
+
+# Workload simulation of the final netlist, with the activity of the full-load and idle windows
+idle_power_run = tools/idle_power.sh
