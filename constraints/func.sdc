@@ -37,22 +37,23 @@ set_input_delay {*}$csr -min 0 $csr_inputs
 set_output_delay {*}$csr -max 2000 $csr_outputs
 set_output_delay {*}$csr -min 0 $csr_outputs
 
-# Test ports, half the core period
+# Test ports, half the period of the clock they belong to
+# scan_out[15] ends the register port's chain, so it is timed in clk_csr like its last flop.
 set test_inputs [get_ports {scan_en scan_mode scan_in[*]}]
-set test_outputs [get_ports {scan_out[*]}]
+set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+  scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set csr_test_outputs [get_ports {scan_out[15]}]
 set_input_delay {*}$core -max [expr {0.5 * $core_period}] $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
-set_output_delay {*}$core -max [expr {0.5 * $core_period}] $test_outputs
-set_output_delay {*}$core -min 0 $test_outputs
+set_output_delay {*}$core -max [expr {0.5 * $core_period}] $core_test_outputs
+set_output_delay {*}$core -min 0 $core_test_outputs
+set_output_delay {*}$csr -max [expr {0.5 * $csr_period}] $csr_test_outputs
+set_output_delay {*}$csr -min 0 $csr_test_outputs
 # The register port's chain, its clock gates and its reset bypass take the test inputs in clk_csr,
 # which the tester drives in step with clk_core; half a clk_csr period bounds those paths
 set_max_delay [expr {0.5 * $csr_period}] -ignore_clock_latency -from $test_inputs -to [get_clocks clk_csr]
 # No hold relation between the clk_core test budget and clk_csr registers
 set_false_path -hold -from $test_inputs -to [get_clocks clk_csr]
-# The register port's chain ends on a test output that is timed against clk_core, within the same bound
-set_max_delay [expr {0.5 * $csr_period}] -ignore_clock_latency -from [get_clocks clk_csr] -to $test_outputs
-# No hold relation between clk_csr registers and the clk_core test budget
-set_false_path -hold -from [get_clocks clk_csr] -to $test_outputs
 
 # Resets
 # rst_core_n asserts asynchronously and is released by a two-flop synchronizer in each domain, so one period
