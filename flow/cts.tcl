@@ -81,6 +81,66 @@ dict for {array gate} $array_gates {
   puts "cts: [plain_name $array] on [$leaf getName] below [plain_name $gate]"
 }
 
+# Spare flops on the registers' leaves
+# The tree builder can give a spare flop a leaf of its own where no register of its branch stands
+# near it. Such a flop moves to the leaf of the nearest register on the same branch, and its own leaf
+# buffer goes, so that a B0 change finds the spare flop on a leaf that real registers share.
+proc branch_of {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [lmap bterm [$net getBTerms] { $bterm getName }]
+    }
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      return [plain_name $inst]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+set registers_by_branch {}
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [string match spare_* [$inst getName]] || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  dict lappend registers_by_branch [branch_of [$clock getNet]] $inst
+}
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop [$inst getName]]} {
+    lappend spare_flops $inst
+  }
+}
+foreach inst $spare_flops {
+  set leaf [[$inst findITerm CLK] getNet]
+  if {[llength [$leaf getITerms]] > 2} {
+    continue
+  }
+  set branch [branch_of $leaf]
+  if {![dict exists $registers_by_branch $branch]} {
+    error "cts: no register shares the branch $branch of [plain_name $inst]"
+  }
+  lassign [$inst getLocation] x y
+  set best_distance inf
+  foreach register [dict get $registers_by_branch $branch] {
+    lassign [$register getLocation] rx ry
+    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set nearest $register
+    }
+  }
+  set buffer [[$leaf getFirstOutput] getInst]
+  [$inst findITerm CLK] disconnect
+  [$inst findITerm CLK] connect [[$nearest findITerm CLK] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $leaf
+  puts [format "cts: [plain_name $inst] moved to the leaf of [plain_name $nearest], %.1f um away" \
+    [expr {double($best_distance) / $dbu}]]
+}
+
 # Timing on the tree
 estimate_parasitics -placement
 read_constraints_on_tree

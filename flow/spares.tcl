@@ -114,7 +114,9 @@ proc ::spares::run {} {
   # A database that has its spares already gets only a new map.
   if {[llength $spares] == 0} {
 
-    # Logic by 25 um square
+    # Logic by 25 um square, from legal places
+    # Global placement leaves cells over the arrays, which legalizing then moves into the channels.
+    detailed_placement
     set square [expr {round(25.0 * $dbu)}]
     set cell_area 0.0
     set flop_vt {}
@@ -140,6 +142,34 @@ proc ::spares::run {} {
       if {[dft_is_flop $inst] && [dft_clock_root [[$inst findITerm CLK] getNet]] eq "clk_core"} {
         lappend leaf_flops($key) $inst
         lappend flop_vt [lindex [split [$master getName] _] end]
+      }
+    }
+
+    # Squares that hold a signal pin get logic later, when each port gets its buffer, so they count
+    # as squares of logic too. The pin stands in as a cell at the square's inner edge.
+    set columns [expr {([$core dx] - 1) / $square}]
+    set square_rows [expr {([$core dy] - 1) / $square}]
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1)}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1)}]
+        set column [expr {min(($x - [$core xMin]) / $square, $columns)}]
+        set row [expr {min(($y - [$core yMin]) / $square, $square_rows)}]
+        set key "${column}_$row"
+        if {[info exists logic_count($key)]} {
+          continue
+        }
+        set x [expr {min(max($x, [$core xMin] + $column * $square + round(3.0 * $dbu)), [$core xMin] + ($column + 1) * $square - round(10.0 * $dbu))}]
+        set y [expr {min(max($y, [$core yMin] + $row * $square + round(3.0 * $dbu)), [$core yMin] + ($row + 1) * $square - round(3.0 * $dbu))}]
+        set logic_count($key) 1
+        set logic_x($key) $x
+        set logic_y($key) $y
+        set logic_cells($key) [list [list $x $y]]
+        set leaf_flops($key) {}
       }
     }
 
@@ -336,6 +366,60 @@ proc ::spares::run {} {
       # The flop stays free, because the tree builder stops at a dont_touch flop.
       foreach object $held {
         $object setDoNotTouch 1
+      }
+    }
+
+    # Legal places, then fixed ones
+    # The sets are legalized with the rest, and a set whose flop has left its square is carried back
+    # and legalized again. Once all are in, the spare cells are fixed, so that no later legalizing moves
+    # them out.
+    for {set round 0} {$round < 6} {incr round} {
+      detailed_placement
+      set carried 0
+      foreach {key x y} $sites {
+        if {![regexp {^(\d+)_(\d+)$} $key -> column row]} {
+          continue
+        }
+        set flop [$block findInst "spare_${key}_flop"]
+        lassign [dft_center $flop] fx fy
+        set low_x [expr {[$core xMin] + $column * $square}]
+        set low_y [expr {[$core yMin] + $row * $square}]
+        set dx 0
+        set dy 0
+        if {$fx < $low_x} {
+          set dx [expr {$low_x + $margin_low - $fx}]
+        } elseif {$fx >= $low_x + $square} {
+          set dx [expr {$low_x + $square - $margin_low - $fx}]
+        }
+        if {$fy < $low_y} {
+          set dy [expr {$low_y + $margin_low - $fy}]
+        } elseif {$fy >= $low_y + $square} {
+          set dy [expr {$low_y + $square - $margin_low - $fy}]
+        }
+        if {$dx == 0 && $dy == 0} {
+          continue
+        }
+        incr carried
+        puts [format "spares: set %s legalized to (%.2f, %.2f) um, outside its square" $key \
+          [expr {double($fx) / $dbu}] [expr {double($fy) / $dbu}]]
+        foreach inst [$block getInsts] {
+          if {[string match "spare_${key}_*" [$inst getName]]} {
+            lassign [$inst getLocation] ix iy
+            $inst setLocation [expr {$ix + $dx}] [expr {$iy + $dy}]
+          }
+        }
+      }
+      puts "spares: legalizing round $round, $carried sets carried back into their squares"
+      if {$carried == 0} {
+        break
+      }
+    }
+    if {$carried > 0} {
+      puts "spares: WARNING $carried sets stay outside their squares after legalizing"
+    }
+    foreach inst [$block getInsts] {
+      if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
       }
     }
 
