@@ -88,7 +88,8 @@ $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 
 # Checks of the placed design against the floorplan and scan targets, the Vt share and utilization
 check_env = DESIGN_DB=$(BUILD)/placed.odb FLOORPLAN_DB=$(BUILD)/floorplan.odb
-.PHONY: check-floorplan check-vt check-utilization check-routed equiv four-state scan-shift ci signoff-function signoff-early \
+.PHONY: check-floorplan check-vt check-utilization check-routed equiv four-state scan-shift idle-power \
+  check-skew check-clock-slew check-spares ci signoff-function signoff-early \
   signoff-faults signoff
 
 check-floorplan: $(BUILD)/placed.odb
@@ -186,6 +187,29 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py
 # Four-state simulation: no control output unknown after each reset
 four-state:
 	$(four_state_run)
+
+# Own checks of the routed design: core skew, clock-pin slew and spare cells
+# Each prints its figures without the tool's notes, and a time-out fails it like any other fault.
+own_check = timeout $(2) env DESIGN_DB=$(BUILD)/final.odb $(layout_run) -log $(BUILD)/$(1).log scripts/$(1).tcl > /dev/null; \
+  status=$$?; grep -v -E '^\[(WARNING|INFO) |^read |^generated-by' $(BUILD)/$(1).log; exit $$status
+
+check-skew: $(BUILD)/final.odb
+	@$(call own_check,check_skew,1800)
+
+check-clock-slew: $(BUILD)/final.odb
+	@$(call own_check,check_clock_slew,1800)
+
+check-spares: $(BUILD)/final.odb
+	@$(call own_check,check_spares,600)
+
+# Standard-cell power of the workload's full-load and idle windows on the final layout
+POWER_LAYOUT ?= $(BUILD)
+idle-power: $(POWER_LAYOUT)/final.odb $(POWER_LAYOUT)/final.v
+	NETLIST=$(POWER_LAYOUT)/final.v OUT=build/idle_power $(idle_power_run)
+	POWER_DB=$(POWER_LAYOUT)/final.odb POWER_OUT=build/idle_power \
+	  $(layout_run) -log build/idle_power/power.log scripts/idle_power.tcl > /dev/null \
+	  || { tail -5 build/idle_power/power.log; exit 1; }
+	@cat build/idle_power/report.txt
 
 # Scan shift simulation through every chain of the final netlist
 scan-shift: $(BUILD)/final.v

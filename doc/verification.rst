@@ -170,6 +170,66 @@ simulator (see ``tools/``) and exits with 1 on any failure. On a copy
 of the RTL whose ``lane_ready`` register had lost its reset, every order failed with
 ``lane_ready`` unknown after the reset.
 
+Scan shift simulation
+---------------------
+
+``tests/scan_shift/trace_chains.tcl`` traces every chain of the final netlist back from its
+``scan_out`` through scan flops, buffers and inverters, and fails if a chain does not start at its
+own ``scan_in``, meets any other cell, differs in length from the flow's chain map, or if a scan
+flop is on two chains or none. It gives each chain's length and inversion (every ``SDFH`` flop
+inverts, as do the inverters on the path). ``tests/scan_shift/scan_shift_tb.sv`` then raises
+``scan_mode`` and ``scan_en`` with both clocks stopped, runs both clocks in phase at 100 MHz, shifts
+twice the longest chain plus 64 random bits into all 16 chains, and checks each ``scan_out`` after
+exactly its chain's length, an unknown bit counting as a miss. ``make scan-shift`` runs both on
+``build/flow/final.v`` with the kit's cell models. On damaged copies of a routed netlist (two scan
+inputs swapped between chains, one flop bypassed, a scan input tied low) the trace and the
+simulation both failed.
+
+Sign-off of the routed layout also relies on ``scripts/check_routed.tcl``, which CI and
+``make signoff`` run. Besides unrouted nets, supplies, macros and the router's count, it shows that
+no spare gate output is connected and that spare flop outputs reach only scan inputs and scan
+outputs, which is what lets the equivalence proofs take the spares off. On a copy with one spare
+inverter's output connected and one spare flop driving a report register, it failed with both.
+
+Checks of the routed layout
+---------------------------
+
+``make signoff`` runs these on ``build/flow/final.odb`` after the sign-off command. Each prints its
+figures and ends with PASS or FAIL, and a check that cannot read its input fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Target
+     - What is measured
+   * - ``check-skew``
+     - Skew of ``clk_core`` over every register and array clock pin in both sign-off modes at SS
+       and FF, with extracted wires. A sink's arrival is the middle of its early and late arrival,
+       so the derates' spread stays out. Limit 60 ps.
+   * - ``check-clock-slew``
+     - The late transition at every pin of each clock's tree (ports, buffers, gates and clock pins)
+       in both modes at SS and FF, against the ``set_max_transition -clock_path`` limit that the
+       loaded constraints give.
+   * - ``check-spares``
+     - Spare area at least 2% of the cell area, a passing set in every 25 um square (laid from the
+       core's lower-left corner) that holds the centre of a logic cell, each set's scan flop on a
+       clock leaf that also clocks functional registers and on a chain from ``scan_in`` to
+       ``scan_out``, its scan enable from ``scan_en``, the status set directly below the shared
+       first-level gate, and the spare map row for row.
+   * - ``idle-power``
+     - The workload run on the final netlist (it must pass the testbench), with the switching
+       activity of its full-load and idle windows. Standard-cell power (the arrays left out) at
+       TT with extracted wires, from each window's activity, which must reach every pin. Idle must
+       be at most 15% of full load.
+   * - ``check-routed``
+     - Unrouted nets, supply pins, macros, spare outputs, router violations and slack (above).
+
+Each was seen to fail on a bad input: skew and slew with a tightened limit, the spare check with a
+set removed (the squares, the broken chain and the map all failed) and with a spare flop's clock moved
+to a net that clocks no register, and the power check with the idle window replaced by the full one, with the
+activity read at the wrong scope (0 of 469,783 pins annotated) and with a damaged netlist.
+
 Limits
 ------
 

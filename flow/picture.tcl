@@ -8,14 +8,16 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells, arrays and pins, without the grid and the routing tracks
+# Arrays, pins and signal wires on M2 to M7, without the grid, the supply nets and the routing tracks
 proc take_picture {} {
-  gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Tracks/*" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Layers/*" visible false
-  gui::set_display_controls "Layers/M4" visible true
-  gui::set_display_controls "Layers/M5" visible true
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
   save_image -resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}] $::env(PICTURE_PNG)
 }
 gui::show take_picture false
