@@ -22,7 +22,8 @@ step() {
 }
 
 signoff_command() {
-    signoff run signoff/scrub_engine.toml -j "${SIGNOFF_JOBS:-4}" --out build/signoff/scrub_engine \
+    # SIGNOFF_ARGS may add --record, to renew runs/signoff.csv from this run
+    signoff run signoff/scrub_engine.toml -j "${SIGNOFF_JOBS:-4}" ${SIGNOFF_ARGS:-} --out build/signoff/scrub_engine \
         | tee build/signoff_run.log
     [ "${PIPESTATUS[0]}" -eq 0 ] && tail -1 build/signoff_run.log | grep -q "^SIGNOFF PASS"
 }
