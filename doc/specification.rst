@@ -323,8 +323,15 @@ Power
 -----
 
 The grid has M1 and M2 rails under the rows, M5 and M6 straps, and M7, M8 and M9 straps over the
-whole core. The block's supply pins are its M9 straps, vertical, 1.6 um wide on a 21.6 um pitch
-for each rail. The arrays' M4 supply bars are reached from the M5 straps above them.
+whole core. The block's supply pins are its M9 straps, vertical, 2.0 um wide on a 10.8 um pitch
+for each rail, over M8 straps of the same size. The arrays' M4 supply bars are reached from the M5
+straps above them.
+
+M8 and M9 carry the current sideways from the bumps, and their width sets most of the drop away
+from a bump. With straps of 1.6 um every 21.6 um, the first whole sign-off run (r07) measured 3.15%
+on VDD and 4.71% on VSS, highest in the west 50 um, where the clock root and the first-level gates
+sit and the nearest VSS bump is 40 to 50 um away. Straps of the widest size allowed (2.0 um), twice
+as many, gave 1.19% and 2.47% (r10).
 
 The chip feeds the block from its bump field. Each rail has bumps on a 50 um grid, VDD at
 x = 25 + 50i um and VSS at x = 50 + 50i um, both at y = 25 + 50j um from the block's lower-left

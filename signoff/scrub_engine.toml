@@ -41,8 +41,8 @@ workload = "test=workload"
 from_ns = "full_from_ns"
 to_ns = "full_to_ns"
 # Feed points under the chip's bumps, written by scripts/power_sources.py from the final DEF
-sources.VDD = [["M9", 18.360, 25.000], ["M9", 83.160, 25.000], ["M9", 126.360, 25.000], ["M9", 169.560, 25.000], ["M9", 234.360, 25.000], ["M9", 277.560, 25.000], ["M9", 320.760, 25.000], ["M9", 363.960, 25.000], ["M9", 18.360, 75.000], ["M9", 83.160, 75.000], ["M9", 126.360, 75.000], ["M9", 169.560, 75.000], ["M9", 234.360, 75.000], ["M9", 277.560, 75.000], ["M9", 320.760, 75.000], ["M9", 363.960, 75.000], ["M9", 18.360, 125.000], ["M9", 83.160, 125.000], ["M9", 126.360, 125.000], ["M9", 169.560, 125.000], ["M9", 234.360, 125.000], ["M9", 277.560, 125.000], ["M9", 320.760, 125.000], ["M9", 363.960, 125.000], ["M9", 18.360, 175.000], ["M9", 83.160, 175.000], ["M9", 126.360, 175.000], ["M9", 169.560, 175.000], ["M9", 234.360, 175.000], ["M9", 277.560, 175.000], ["M9", 320.760, 175.000], ["M9", 363.960, 175.000]]
-sources.VSS = [["M9", 50.760, 25.000], ["M9", 93.960, 25.000], ["M9", 158.760, 25.000], ["M9", 201.960, 25.000], ["M9", 245.160, 25.000], ["M9", 309.960, 25.000], ["M9", 353.160, 25.000], ["M9", 50.760, 75.000], ["M9", 93.960, 75.000], ["M9", 158.760, 75.000], ["M9", 201.960, 75.000], ["M9", 245.160, 75.000], ["M9", 309.960, 75.000], ["M9", 353.160, 75.000], ["M9", 50.760, 125.000], ["M9", 93.960, 125.000], ["M9", 158.760, 125.000], ["M9", 201.960, 125.000], ["M9", 245.160, 125.000], ["M9", 309.960, 125.000], ["M9", 353.160, 125.000], ["M9", 50.760, 175.000], ["M9", 93.960, 175.000], ["M9", 158.760, 175.000], ["M9", 201.960, 175.000], ["M9", 245.160, 175.000], ["M9", 309.960, 175.000], ["M9", 353.160, 175.000]]
+sources.VDD = [["M9", 23.760, 25.000], ["M9", 77.760, 25.000], ["M9", 120.960, 25.000], ["M9", 174.960, 25.000], ["M9", 228.960, 25.000], ["M9", 272.160, 25.000], ["M9", 326.160, 25.000], ["M9", 369.360, 25.000], ["M9", 23.760, 75.000], ["M9", 77.760, 75.000], ["M9", 120.960, 75.000], ["M9", 174.960, 75.000], ["M9", 228.960, 75.000], ["M9", 272.160, 75.000], ["M9", 326.160, 75.000], ["M9", 369.360, 75.000], ["M9", 23.760, 125.000], ["M9", 77.760, 125.000], ["M9", 120.960, 125.000], ["M9", 174.960, 125.000], ["M9", 228.960, 125.000], ["M9", 272.160, 125.000], ["M9", 326.160, 125.000], ["M9", 369.360, 125.000], ["M9", 23.760, 175.000], ["M9", 77.760, 175.000], ["M9", 120.960, 175.000], ["M9", 174.960, 175.000], ["M9", 228.960, 175.000], ["M9", 272.160, 175.000], ["M9", 326.160, 175.000], ["M9", 369.360, 175.000]]
+sources.VSS = [["M9", 50.760, 25.000], ["M9", 104.760, 25.000], ["M9", 147.960, 25.000], ["M9", 201.960, 25.000], ["M9", 245.160, 25.000], ["M9", 299.160, 25.000], ["M9", 353.160, 25.000], ["M9", 50.760, 75.000], ["M9", 104.760, 75.000], ["M9", 147.960, 75.000], ["M9", 201.960, 75.000], ["M9", 245.160, 75.000], ["M9", 299.160, 75.000], ["M9", 353.160, 75.000], ["M9", 50.760, 125.000], ["M9", 104.760, 125.000], ["M9", 147.960, 125.000], ["M9", 201.960, 125.000], ["M9", 245.160, 125.000], ["M9", 299.160, 125.000], ["M9", 353.160, 125.000], ["M9", 50.760, 175.000], ["M9", 104.760, 175.000], ["M9", 147.960, 175.000], ["M9", 201.960, 175.000], ["M9", 245.160, 175.000], ["M9", 299.160, 175.000], ["M9", 353.160, 175.000]]
 
 [[allow]]
 what = "constant_output"
