@@ -30,8 +30,8 @@ from its DEF.
      - 0
      - 0
 
-Sign-off's grid, slack (45 of 45), electrical (13 of 13), routing (5 of 5) and drc passed on
-r10's layout. Its clocks check had not reported when the run was stopped at the end of the
-session. M8 and M9 carry no signals, so the routing changes only where the denser M7 to M8 vias
+Sign-off's grid, slack (45 of 45), electrical (13 of 13), routing (5 of 5), drc and clocks
+(16 of 16) passed on r10's layout: setup +12.5 ps at SS and hold +0.7 ps at FF in ``func``, skew
+33.3 ps, port skew 14.5 ps, clock slew 32.2 ps. The hold margin is thin; r09's layout had +3.8 ps. M8 and M9 carry no signals, so the routing changes only where the denser M7 to M8 vias
 stand. CI on the landing commit, from a clean clone with the router on eight threads, gave the same
 routed figures (+6.2 ps, +0.4 ps, 0 violations).

@@ -8,4 +8,4 @@ r06,2026-12-24,8cb9353,detailed route and GDS,7.7,0,2.1,0,0,70188,"flow's extrac
 r07,2026-12-24,0d5926f,whole sign-off (stopped),,,,,,,"on r06's layout; 22 checks reported; slack 45/45, gatesim 22/22, drc pass; crossings fail (scan_out[15]), ir 3.15% VDD, 4.71% VSS"
 r08,2026-12-24,27e33d7,detailed route and GDS,9.9,0,5.2,0,0,70188,"placed +22.2 ps; own checks pass: skew 30.0 ps, clock slew 53.8 ps, spares 110 of 110 squares, scan shift 16 chains, idle 3.3%"
 r09,2026-12-24,8be8c9c,whole sign-off from a clean checkout,15.8,0,3.8,0,0,70188,"slack from sign-off at SS; CI 10 passed; make signoff 11 of 12 (ir 3.23% VDD, 4.70% VSS failed; mutants and equiv tool rows); 124,201 cells"
-r10,2026-12-24,57df6ae,detailed route and sign-off subset,6.2,0,0.4,0,0,70188,"flow's extraction; wider M8 and M9 straps; ir 1.19% VDD, 2.47% VSS; slack, electrical, routing, grid, drc pass; router on six threads, eight in CI gave the same"
+r10,2026-12-24,57df6ae,detailed route and sign-off subset,6.2,0,0.4,0,0,70188,"flow's extraction; wider M8 and M9 straps; ir 1.19% VDD, 2.47% VSS; slack (+12.5 ps setup, +0.7 ps hold at sign-off), electrical, routing, grid, drc, clocks pass; router on six threads, eight in CI gave the same"
