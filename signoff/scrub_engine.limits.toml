@@ -77,3 +77,8 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_lane_gbps"
 min = 89.5
+
+# die outline fixed at RTL freeze: 380.052 x 184.680 um, 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 70189
