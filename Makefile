@@ -224,3 +224,7 @@ doc/layout.png: $(BUILD)/final.def flow/picture.tcl
 # Whole sign-off of the routed design, and the project's own checks of it
 signoff: finish
 	bash scripts/signoff.sh
+
+# B0 revision and the hand-off views
+include eco/eco.mk
+include handoff.mk
