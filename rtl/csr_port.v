@@ -64,12 +64,15 @@ end
 wire core_in_reset = rst_core_csr | core_reset_held;
 wire complete = request_core & ack_sync & ~core_in_reset;
 
+// The core reset also drops the request, so a request register that the port's own reset has not
+// cleared since power-up never reaches the core. A request the master still holds is raised again
+// after the core reset and performed then.
 always @(posedge clk_csr) begin
     if (rst_csr) begin
         request_core <= 1'b0;
         ack <= 1'b0;
     end else begin
-        if (complete)
+        if (complete | rst_core_csr)
             request_core <= 1'b0;
         else if (request_pin & ~ack & ~ack_sync)
             request_core <= 1'b1;

@@ -54,6 +54,7 @@ module four_state_tb;
   int lanes;
   int errors;
   string order;
+  bit stitched;
   int core_edges;
   int csr_edges;
   bit core_done;
@@ -80,8 +81,10 @@ module four_state_tb;
       $display("ERROR at %0.3f ns: %s", $realtime, text);
   endfunction
 
-  // Edges since each reset asserted: lane_ready and rpt_valid are checked from the fifth core edge,
-  // csr_ack from the third clk_csr edge
+  // Edges since each reset asserted: lane_ready is checked from the fifth core edge, rpt_valid from the
+  // sixth and csr_ack from the third clk_csr edge. The report register sits behind the shared clock
+  // gate, which opens one edge after the reset reaches its enable register, so the reset acts on it at
+  // the fifth edge (interface document, Resets), and the sample at that edge still sees the old value.
   always @(negedge rst_core_n) begin
     core_reset_seen = 1;
     core_edges = 0;
@@ -103,14 +106,14 @@ module four_state_tb;
       for (int l = 0; l < ((lanes > 0) ? lanes : 2); l++)
         if ($isunknown(lane_ready[l]))
           fail($sformatf("lane_ready[%0d] is unknown", l));
-      if ($isunknown(rpt_valid))
+      if (core_edges >= 6 && $isunknown(rpt_valid))
         fail("rpt_valid is unknown");
       if (rpt_valid === 1'b1 && $isunknown(rpt_data))
         fail($sformatf("rpt_data is %h while rpt_valid is high", rpt_data));
       if (rpt_valid === 1'b1 && rpt_ready)
         reports++;
     end
-    if ($isunknown(scan_out))
+    if (!stitched && $isunknown(scan_out))
       fail($sformatf("scan_out is %b", scan_out));
   end
 
@@ -138,6 +141,14 @@ module four_state_tb;
     rst_csr_n = 1'b1;
   endtask
 
+  task automatic finish_run();
+    if (errors == 0)
+      $display("FOUR STATE PASS (%s)", order);
+    else
+      $display("FOUR STATE FAIL (%s): %0d errors", order, errors);
+    $finish;
+  endtask
+
   task automatic access(bit write, bit [11:0] address, bit [31:0] data, output bit [31:0] read_data);
     int waited;
     @(posedge clk_csr);
@@ -150,8 +161,10 @@ module four_state_tb;
       @(posedge clk_csr);
       waited++;
     end while (csr_ack !== 1'b1 && waited < 1000);
-    if (waited >= 1000)
+    if (waited >= 1000) begin
       fail($sformatf("no csr_ack for %03h", address));
+      finish_run();
+    end
     read_data = csr_rdata;
     csr_req <= 1'b0;
     waited = 0;
@@ -192,6 +205,12 @@ module four_state_tb;
     if (!$value$plusargs("order=%s", order))
       order = "both";
 
+    // In a netlist each scan_out is the last flop of its chain, which may be a datapath register
+    // without reset, so it is only known in the RTL, where it is tied low.
+    stitched = $test$plusargs("stitched");
+    if (stitched)
+      $display("scan_out is not checked: the scan chains are stitched");
+
     // every register starts unknown, then each reset in the order asked for
     #20.3;
     case (order)
@@ -218,8 +237,10 @@ module four_state_tb;
       @(posedge clk_core);
       waited++;
     end
-    if (waited >= 2000)
+    if (waited >= 2000) begin
       fail("lane_ready did not rise after initialization");
+      finish_run();
+    end
     access(1'b0, 12'h000, 0, value);
     if ($isunknown(value) || value[31:8] !== 24'h5C0B00)
       fail($sformatf("ID reads %h", value));
@@ -250,11 +271,7 @@ module four_state_tb;
     if ($isunknown(value))
       fail($sformatf("STATUS reads %h", value));
 
-    if (errors == 0)
-      $display("FOUR STATE PASS (%s)", order);
-    else
-      $display("FOUR STATE FAIL (%s): %0d errors", order, errors);
-    $finish;
+    finish_run();
   end
 
 endmodule
