@@ -3,7 +3,7 @@
 BUILD ?= build/flow
 THREADS ?= 4
 ROUTE_THREADS ?= 8
-ECO ?= 0
+ECO ?= 1
 LANES ?=
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
@@ -25,7 +25,7 @@ route: $(BUILD)/route.odb $(BUILD)/global_route_timing.rpt $(BUILD)/route_timing
 eco: $(BUILD)/eco.odb $(BUILD)/eco_timing.rpt
 finish: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.png
 flow: synth floorplan place
-layout: flow cts route finish
+layout: flow cts route $(if $(filter 1,$(ECO)),eco) finish
 pictures: $(BUILD)/floorplan.png $(BUILD)/placed.png $(BUILD)/final.png
 
 tool-commands:
@@ -88,7 +88,8 @@ $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 
 # Checks of the placed design against the floorplan and scan targets, the Vt share and utilization
 check_env = DESIGN_DB=$(BUILD)/placed.odb FLOORPLAN_DB=$(BUILD)/floorplan.odb
-.PHONY: check-floorplan check-vt check-utilization check-routed equiv four-state scan-shift idle-power \
+.PHONY: check-floorplan check-vt check-utilization check-routed equiv four-state four-state-final hold-classes \
+  scan-shift idle-power \
   check-skew check-clock-slew check-spares ci signoff-function signoff-early \
   signoff-faults signoff
 
@@ -120,8 +121,9 @@ signoff-faults:
 
 # The routed layout: unrouted nets, supplies, macros, and router violations or negative slack that
 # signoff/pending does not list
-check-routed: $(BUILD)/route.odb $(BUILD)/route_timing.rpt
-	DESIGN_DB=$(BUILD)/route.odb TIMING_REPORT=$(BUILD)/route_timing.rpt ROUTE_LOG=$(BUILD)/route.log \
+ROUTED := $(BUILD)/$(if $(filter 1,$(ECO)),eco,route)
+check-routed: $(ROUTED).odb $(ROUTED)_timing.rpt
+	DESIGN_DB=$(ROUTED).odb TIMING_REPORT=$(ROUTED)_timing.rpt ROUTE_LOG=$(ROUTED).log \
 	  PENDING=signoff/pending $(layout_run) -log $(BUILD)/check_routed.log scripts/check_routed.tcl
 
 # The test command of continuous integration
@@ -151,6 +153,7 @@ $(BUILD)/eco.hash: $(BUILD)/route.odb FORCE
 
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
 	$(call layout_stage,eco)
+	@grep -h "^eco:\|^route:" $(BUILD)/eco.log
 
 # Timing after each stage: wires estimated on the placement and the global routes, extracted once routed
 wires_cts := placement
@@ -167,7 +170,7 @@ $(BUILD)/%_timing.rpt: $(BUILD)/%_timing.hash
 	  || { tail -30 $(BUILD)/$*_report.log; exit 1; }
 	@sed -n "/^Hold and removal in shift/,/^Clock buffers/p" $@
 
-# Fill, spare-cell map, DEF and netlist, from the routed database or, with ECO=1, the ECO's
+# Fill, spare-cell map, DEF and netlist, from the ECO's database or, with ECO=0, the routed one
 FINISH_INPUT := $(BUILD)/$(if $(filter 1,$(ECO)),eco,route).odb
 
 $(BUILD)/final.hash: $(FINISH_INPUT) FORCE
@@ -184,9 +187,20 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py
 	  -r flow/stream_gds.py > $(BUILD)/final_gds.log 2>&1 || { tail -20 $(BUILD)/final_gds.log; exit 1; }
 	@grep -h "stream_gds:" $(BUILD)/final_gds.log
 
-# Four-state simulation: no control output unknown after each reset
+# Four-state simulation: no control output unknown after each reset, on the RTL and on the final netlist
 four-state:
 	$(four_state_run)
+
+four-state-final: $(BUILD)/final.v
+	NETLIST=$(BUILD)/final.v $(four_state_run)
+
+# Hold repair by endpoint class on the routed database, and the flow's hold slacks for the comparison
+# with sign-off's
+hold-classes: $(ROUTED).odb $(ROUTED)_timing.rpt
+	DESIGN_DB=$(ROUTED).odb SPEF=$(ROUTED)_timing.spef HOLD_TABLE=$(ROUTED)_hold_cells.txt \
+	  HOLD_DUMP=$(ROUTED)_hold.tsv $(layout_run) -log $(ROUTED)_hold.log scripts/hold_classes.tcl > /dev/null \
+	  || { tail -20 $(ROUTED)_hold.log; exit 1; }
+	@cat $(ROUTED)_hold_cells.txt
 
 # Own checks of the routed design: core skew, clock-pin slew and spare cells
 # Each prints its figures without the tool's notes, and a time-out fails it like any other fault.

@@ -131,8 +131,9 @@ Second review
      - The spare flop near the status register may sit on a lane or report leaf whose clock stops,
        so the B0 bit would never clear.
      - serious
-     - The spare flops near the status register hang on the shared logic's first-level gated
-       clock with no finer gate, and that gate opens for every register access and report.
+     - Every spare flop hangs on the free clock, which no gate stops, so the flop beside the
+       status register sees every edge (first fixed with the shared logic's first-level gate,
+       whose flops the equivalence check could not decide).
      - Spare-cell map check of the clock net; the B0 bench (sticky bit set and cleared with the
        lanes quiet).
    * - S4

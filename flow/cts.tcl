@@ -82,9 +82,9 @@ dict for {array gate} $array_gates {
 }
 
 # Spare flops on the registers' leaves
-# The tree builder can give a spare flop a leaf of its own where no register of its branch stands
-# near it. Such a flop moves to the leaf of the nearest register on the same branch, and its own leaf
-# buffer goes, so that a B0 change finds the spare flop on a leaf that real registers share.
+# The spare flops hang on the free clock, whose registers are few. The tree builder can give a spare
+# flop a leaf of its own; where a free register stands within 30 um, the flop moves to that register's
+# leaf and its own leaf buffer goes, which saves a buffer that toggles in every cycle.
 proc branch_of {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     set driver [$net getFirstOutput]
@@ -132,6 +132,11 @@ foreach inst $spare_flops {
       set nearest $register
     }
   }
+  if {$best_distance > 30 * $dbu} {
+    puts [format "cts: [plain_name $inst] keeps its own leaf, %.1f um from the nearest register" \
+      [expr {double($best_distance) / $dbu}]]
+    continue
+  }
   set buffer [[$leaf getFirstOutput] getInst]
   [$inst findITerm CLK] disconnect
   [$inst findITerm CLK] connect [[$nearest findITerm CLK] getNet]
@@ -150,9 +155,14 @@ estimate_parasitics -placement
 # The arrays need 50 ps of hold at every corner, so the delay cells are freed for hold repair alone.
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
+
+# Hold need by endpoint class before and after repair
+source scripts/hold_classes.tcl
+hold_need_table $build/hold_before.txt 5
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -hold_missed_only
 set_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+hold_cell_table $build/hold_cells_cts.txt
 
 detailed_placement
 check_placement -verbose

@@ -1,5 +1,5 @@
-# ECO stage on the routed database: sizing and hold buffers for the last misses, then reroute of the touched nets
-# The Makefile runs it only when asked (ECO=1), after the routed report shows what is left.
+# ECO stage on the routed database: sizing for setup misses and hold buffers up to the sign-off margin,
+# then reroute of the touched nets
 
 set stage_input $::env(BUILD)/route.odb
 source flow/open.tcl
@@ -22,11 +22,15 @@ global_route -start_incremental
 if {$setup_wns < 0} {
   repair_timing -setup -sequence size
 }
-if {$hold_wns < 0} {
-  unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-  repair_timing -hold -hold_margin 2 -hold_missed_only
-  set_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-}
+# Hold margin on the extracted wires
+# Sign-off read hold 0.36 ps lower than this extraction on average (0.57 ps standard deviation) and
+# up to 5.0 ps lower at one endpoint, over the 10,591 endpoints under 20 ps at FF (runs/, r11). The
+# route stage's 5 ps at global route ends near 1 ps after detailed routing, so here every endpoint
+# under 10 ps gets a delay cell, which keeps sign-off's hold at 5 ps or more.
+set hold_margin 10
+unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+set_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -36,7 +40,7 @@ set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
 set_thread_count $::env(THREADS)
 set drc_file [open $build/eco_drc.rpt]
-puts "eco: [regexp -all {violation type} [read $drc_file]] violations left by the router"
+puts "route: [regexp -all {violation type} [read $drc_file]] violations left by the router after the ECO"
 close $drc_file
 
 write_db $build/eco.odb

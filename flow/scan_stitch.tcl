@@ -111,10 +111,11 @@ proc ::scan_stitch::run {} {
     set vt [lindex [split [$master getName] _] end]
     lassign [dft_center $inst] x y
     set falling [string match SDFL* [$master getName]]
-    set domain [dft_clock_root [[$inst findITerm CLK] getNet]]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set domain [dft_clock_root $clock_net]
     switch -- $domain {
-      clk_core { lappend core_flops [list $x $y $falling $inst] }
-      clk_csr { lappend csr_flops [list $x $y $falling $inst] }
+      clk_core { lappend core_flops [list $x $y $falling $inst [$clock_net getName]] }
+      clk_csr { lappend csr_flops [list $x $y $falling $inst [$clock_net getName]] }
       default { error "scan_stitch: [$inst getName] is clocked from '$domain'" }
     }
   }
@@ -124,6 +125,9 @@ proc ::scan_stitch::run {} {
   # east along the lower half of its band and back west along the upper half,
   # so both ends lie near the scan ports on the west edge. Falling-edge flops
   # go first in a chain, so that no stage is skipped in shift.
+  # Along the way, each window of flops is grouped by clock net. A link between
+  # two clock nets needs hold buffers for the skew between their leaves, and
+  # ungrouped, every second link crossed one.
   proc dft_order {members} {
     set members [lsort -integer -index 1 $members]
     set half [expr {[llength $members] / 2}]
@@ -134,12 +138,36 @@ proc ::scan_stitch::run {} {
     set rising {}
     foreach member $order {
       if {[lindex $member 2]} {
-        lappend falling [lindex $member 3]
+        lappend falling $member
       } else {
-        lappend rising [lindex $member 3]
+        lappend rising $member
       }
     }
-    return [concat $falling $rising]
+    return [concat [dft_group_windows $falling] [dft_group_windows $rising]]
+  }
+
+  # Flops of a window by clock net, first the net that the last window ended on
+  proc dft_group_windows {members} {
+    set window 64
+    set result {}
+    set last ""
+    for {set start 0} {$start < [llength $members]} {incr start $window} {
+      set chunk [lrange $members $start [expr {$start + $window - 1}]]
+      set nets {}
+      foreach member $chunk {
+        dict lappend nets [lindex $member 4] [lindex $member 3]
+      }
+      set net_order [dict keys $nets]
+      set at [lsearch -exact $net_order $last]
+      if {$at > 0} {
+        set net_order [concat [list $last] [lreplace $net_order $at $at]]
+      }
+      foreach net $net_order {
+        lappend result {*}[dict get $nets $net]
+      }
+      set last [lindex $net_order end]
+    }
+    return $result
   }
 
   set core_flops [lsort -integer -index 1 $core_flops]

@@ -133,14 +133,12 @@ proc ::spares::run {} {
         set logic_x($key) 0
         set logic_y($key) 0
         set logic_cells($key) {}
-        set leaf_flops($key) {}
       }
       incr logic_count($key)
       incr logic_x($key) $x
       incr logic_y($key) $y
       lappend logic_cells($key) [list $x $y]
       if {[dft_is_flop $inst] && [dft_clock_root [[$inst findITerm CLK] getNet]] eq "clk_core"} {
-        lappend leaf_flops($key) $inst
         lappend flop_vt [lindex [split [$master getName] _] end]
       }
     }
@@ -169,7 +167,6 @@ proc ::spares::run {} {
         set logic_x($key) $x
         set logic_y($key) $y
         set logic_cells($key) [list [list $x $y]]
-        set leaf_flops($key) {}
       }
     }
 
@@ -216,24 +213,11 @@ proc ::spares::run {} {
     set status_y [expr {$status_y / [llength $status_flops]}]
     lappend b0_sites status $status_x $status_y
 
-    # Clock of spare flops beside the status register
-    # The net below the shared logic's first-level gate sees every register
-    # write and every report, which a finer gate would not.
-    set status_clock [[[lindex $status_flops 0] findITerm CLK] getNet]
-    set net $status_clock
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        break
-      }
-      set inst [$driver getInst]
-      if {[string match ICG* [[$inst getMaster] getName]]} {
-        set status_clock $net
-        set net [[$inst findITerm CLK] getNet]
-      } else {
-        set net [[$inst findITerm A] getNet]
-      }
-    }
+    # Clock of the spare flops
+    # Every spare flop hangs on the free clock, which no gate stops, so a flop that an ECO takes
+    # sees every edge wherever it stands (the B0 status bit clears with the lanes and banks quiet),
+    # and its next state is its D input alone, which equivalence checks can decide.
+    set free_clock [[$block findBTerm clk_core] getNet]
 
     # Gates of one group
     # The kit has no 2:1 mux, so AO22 and a spare inverter stand in for one.
@@ -312,32 +296,9 @@ proc ::spares::run {} {
       $tie setPlacementStatus PLACED
       set held [list $tie $tie_net]
 
-      # Scan flop on the nearest clock leaf
-      set clock_net ""
-      if {$key eq "status" || (abs($x - $status_x) < $square && abs($y - $status_y) < $square)} {
-        set clock_net $status_clock
-      } else {
-        set candidates {}
-        if {[info exists leaf_flops($key)]} {
-          set candidates $leaf_flops($key)
-        }
-        if {[llength $candidates] == 0} {
-          foreach other [array names leaf_flops] {
-            lappend candidates {*}$leaf_flops($other)
-          }
-        }
-        set best_distance inf
-        foreach flop $candidates {
-          lassign [dft_center $flop] fx fy
-          set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-          if {$distance < $best_distance} {
-            set best_distance $distance
-            set clock_net [[$flop findITerm CLK] getNet]
-          }
-        }
-      }
+      # Scan flop
       set flop [odb::dbInst_create $block $flop_master "${prefix}_flop"]
-      [$flop findITerm CLK] connect $clock_net
+      [$flop findITerm CLK] connect $free_clock
       [$flop findITerm D] connect $tie_net
       [$flop findITerm SE] connect $scan_en_net
       $flop setLocation [expr {$x + [$tie_master getWidth]}] $y
@@ -436,7 +397,7 @@ proc ::spares::run {} {
       $set_count [expr {[llength $b0_sites] / 3}] $groups $vt]
     puts [format "spares: %d cells, %.1f um2, %.2f%% of %.1f um2 of cells" \
       [llength $spares] $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area]
-    puts "spares: status register clock [$status_clock getName] ([llength $status_flops] status flops)"
+    puts "spares: flops on [$free_clock getName], the free clock ([llength $status_flops] status flops beside the status set)"
     global_connect
   }
 

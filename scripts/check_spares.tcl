@@ -196,7 +196,7 @@ if {[catch {
     error "the design has no scan_in ports"
   }
 
-  # Each set: gates, a scan flop on a functional clock leaf, and a place on a chain
+  # Each set: gates, a scan flop on the free core clock, and a place on a chain
   set set_faults {}
   set covered {}
   dict for {key flops} $set_flops {
@@ -211,21 +211,11 @@ if {[catch {
     set flop [lindex $flops 0]
     if {$flop ne ""} {
       set clock_net [[$flop findITerm CLK] getNet]
-      set functional 0
-      if {$clock_net ne "NULL"} {
-        foreach iterm [$clock_net getITerms] {
-          set inst [$iterm getInst]
-          if {[$iterm isInputSignal] && [is_flop $inst] && ![string match spare_* [plain_name $inst]]} {
-            incr functional
-          }
-        }
-      }
       set root [expr {$clock_net eq "NULL" ? "" : [clock_root $clock_net]}]
-      if {$root eq ""} {
-        lappend faults "clock from no input port"
-      }
-      if {$functional == 0} {
-        lappend faults "clock net clocks no functional register"
+      if {$root ne "clk_core"} {
+        lappend faults "clock from '$root', not clk_core"
+      } elseif {[gate_above $clock_net] ne ""} {
+        lappend faults "clock behind the gate [gate_above $clock_net]"
       }
       if {![dict exists $chain_of $flop]} {
         lappend faults "on no scan chain"
@@ -245,9 +235,8 @@ if {[catch {
   }
 
   # Status register's spare set
-  # The B0 status bit must clear with the lanes and banks idle, so its flop hangs below the shared
-  # logic's first-level gate and under no finer one.
-  set status_gate ""
+  # The B0 status bit must clear with the lanes and banks idle, so its flop hangs on the free clock.
+  set status_gate missing
   if {[dict exists $set_flops status] && [llength [dict get $set_flops status]] == 1} {
     set status_gate [gate_above [[[dict get $set_flops status] findITerm CLK] getNet]]
   }
@@ -314,7 +303,7 @@ puts [format "spare area           %10.1f um2 of %.1f um2 of cells, %.2f %% (at 
 puts [format "squares of logic     %8d of %.0f um, %d hold a passing set" [dict size $logic_squares] $square_um \
   [expr {[dict size $logic_squares] - [llength $empty]}]]
 puts [format "sets with faults     %8d" [llength $set_faults]]
-puts [format "status set's gate    %s" [expr {$status_gate eq "" ? "none" : $status_gate}]]
+puts [format "status set's gate    %s" [expr {$status_gate eq "" ? "none (free clock)" : $status_gate}]]
 puts [format "map differences      %8d in %s" [llength $map_faults] $map_file]
 
 # Offenders
@@ -350,8 +339,8 @@ if {[llength $bad_names] > 0} {
   }
   lappend failures "[llength $bad_names] spare cells outside any set"
 }
-if {$status_gate ne "u_gate_shared.u_icg"} {
-  lappend failures "the status set's flop is not clocked straight below u_gate_shared.u_icg"
+if {$status_gate ne ""} {
+  lappend failures "the status set's flop is not on the free clock (gate: $status_gate)"
 }
 if {[llength $map_faults] > 0} {
   puts ""

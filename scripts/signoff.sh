@@ -32,6 +32,7 @@ mkdir -p build
 step signoff signoff_command
 step scan-shift make scan-shift
 step four-state make four-state
+step four-state-final make four-state-final
 step skew make check-skew
 step clock-slew make check-clock-slew
 step spares make check-spares
