@@ -72,7 +72,8 @@
       "+test=csr_resets",
       "+test=random_start +seed=3 +verilator+rand+reset+2",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=contention"
     ]
   },
   "spec": "doc/specification.rst",

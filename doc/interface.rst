@@ -9,7 +9,8 @@ Firmware loads the stripe map and reads status through the register port.
 
 This document gives what can be seen at the ports and registers, at cycle level where it matters.
 The parameter ``LANES`` sets the number of lanes (2 to 4). The block is built with the value given
-in the README.
+in the README. The B0 revision differs from A0 in the lane's transfer and ready rules and in
+``STATUS`` bit 5. Everything else is common to both.
 
 Ports
 -----
@@ -140,19 +141,31 @@ paths from ``scan_en`` two core periods (1.43 ns), which the 10 ns covers.
 Lane protocol
 -------------
 
-A lane is a valid/ready port. A beat transfers at a rising edge of ``clk_core`` at which
+A lane is a valid/ready port. In A0 a beat transfers at a rising edge of ``clk_core`` at which
 ``lane_valid[l]`` and ``lane_ready[l]`` are both high. The source may raise ``lane_valid``
 whenever it likes, and must hold it and its beat until the transfer. ``lane_ready`` is the output
 of a register, so the source can sample it at the same edge as the lane does.
 
 ``lane_ready`` is loaded at every edge with "the lane's close queue held fewer than three entries
-in the cycle before, and the engine is not in reset, clear, initialization or flush". The close
-queue is described below. Closes still in the fold pipeline are not counted, so a queue that drains
-as fast as it fills never stops the lane.
+(two in B0) in the cycle before, and the engine is not in reset, clear, initialization or flush".
+The close queue is described below. Closes still in the fold pipeline are not counted, so a queue
+that drains as fast as it fills never stops the lane.
 
-Note that the B0 DMA engine decides on the ready it saw one cycle earlier. For B0 the threshold
-becomes two, and the lane qualifies beats with ``lane_ready`` delayed by one cycle. The A0 lane
-keeps that delayed copy in a register already.
+The B0 DMA engine decides on the ``lane_ready`` that it saw one cycle earlier, and the B0 lane
+follows it. In B0 a beat transfers at a rising edge at which ``lane_valid[l]`` is high and
+``lane_ready[l]`` was high in the cycle before the one that the edge ends. For example, with
+``lane_ready`` high up to cycle 9 and low from cycle 10, beats offered in cycles 9 and 10 transfer
+at the edges that end those cycles, and a beat offered in cycle 11 does not. The source still holds
+``lane_valid`` and its beat until the transfer. The lower threshold keeps the close queue within its
+eight entries with this later stop (see `Why eight entries are enough`_).
+
+This B0 rule also holds when ``lane_ready`` falls for a clear or a flush, so one beat can transfer
+in the cycle after the fall. It is handled like any beat that transfers as a clear or a flush
+begins. A core reset is the exception. The reset clears the lane's delayed copy of ``lane_ready`` at
+the same edge as ``lane_ready`` itself, so in B0 no beat transfers in the first cycle with
+``lane_ready`` low, although ``lane_ready`` was high in the cycle before. The beat is lost with the
+rest of the lane's work. When ``lane_ready`` rises after the initialization, the first beat can
+transfer at the end of the cycle that follows.
 
 Tags and contexts
 ~~~~~~~~~~~~~~~~~
@@ -161,8 +174,10 @@ The tag is ``{drive[5:0], chunk[23:0], beat[9:0]}``. A chunk is 64 KiB on one dr
 ``beat[9:3]`` is the sector in the chunk and ``beat[2:0]`` the beat in the sector (eight beats of
 64 bytes make a 512-byte sector). Drives are numbered 0 to 47. Drive d belongs to group
 ``d / 12`` and is served by lane ``(d / 12) mod LANES``, in context ``d mod 12`` of that lane.
-Drive numbers 48 to 63 belong to no lane and are dropped as foreign by every lane. At
-four lanes, lane l serves drives 12l to 12l+11. At fewer lanes a lane serves two groups, and the
+Drive numbers 48 to 63 belong to no lane. Every lane drops their beats as foreign in any cycle, and
+they leave the lane's contexts as they were, so they may come between the beats of the lane's own
+sectors and in the same cycles as beats on other lanes. At four lanes, lane l serves drives 12l to
+12l+11. At fewer lanes a lane serves two groups, and the
 source must not interleave two drives that share a context.
 
 Each accepted beat is handled in arrival order as follows. Drops are counted in the lane's
@@ -329,9 +344,31 @@ The hash is one to one, so a report can give the identity back from bank, addres
    * - open, other tag
      - Collision. The update is dropped and reported, and the entry stays as it was.
 
-A stripe-sector with correct data retires silently. Updates to one entry that reach the bank in
-consecutive cycles are merged, so the outcome is the same as if they had been applied one after the
-other, except that a merge can step the count past ten in one go.
+A stripe-sector with correct data retires silently.
+
+A bank reads an entry in one cycle and writes the result in the next. An update for an entry whose
+read or write is under way waits until the write is done, so it always sees the result of the
+update before it. Until an update has read its entry, the update right behind it at the bank joins
+it if it has the same address and tag: the products are XORed and the counts added, up to 15. The
+merged update then meets the entry as one, with the same outcome as its updates one after the
+other, except in two ways:
+
+* A merge can step the count past ten in one go. Where the updates one at a time would retire the
+  entry and open a new one, the merge gives a count error.
+* Colliding updates that merge give one collision report, whose count is the number of updates
+  merged.
+
+Whether two updates merge depends on the bank's port, which the engine's ports do not show, so the
+grouping is free. A run of k updates of one tag that collide with an open entry and reach its bank
+one after the other gives collision reports whose counts add up to k, each for consecutive updates
+of the run, and the entry stays as it was. For example, four such updates can be reported as one
+collision of count 4, as counts 2 and 2, as 1 and 3, or as four collisions of count 1.
+
+Updates of one lane reach their banks in the order in which their sectors closed, so a retirement
+and an update of another tag right behind it on the same lane give a new entry. Updates of different
+lanes for one entry reach it in an order that the crossbar chooses, and the order between them is
+free. Where their tags differ, it decides which update opens the entry and which collides, and
+whether an update near the tenth member of the entry collides with it or opens a new entry.
 
 An entry that can no longer reach ten is reclaimed by the ageing walk or by a flush. Both report it
 as incomplete with the entry's count and free it.
@@ -367,6 +404,43 @@ Firmware loads the map only while the lanes are quiet and no lookup is outstandi
 after a flush. Every map write also invalidates the entries kept in all contexts, so the next
 beat 0 of each context makes a new lookup. A lookup that meets a map write returns the old or the
 new word; the order is free.
+
+Lookup timing
+~~~~~~~~~~~~~
+
+Cycles are counted by the edges at which beats transfer. A lookup starts with the beat 0 that needs
+it, in cycle s. The lane sends its lookups to the map one at a time, lowest context first, and at
+least a spacing apart, which is two cycles (``LANES`` cycles at three or four lanes). A lookup is
+sent in cycle s+5 at the earliest, and its reply is seen by a beat 0 that transfers four cycles
+after the lookup was sent, so from cycle s+9 at the earliest.
+
+The latest cycle in which the lookup is sent is s+5, or one spacing after the latest send cycle of
+the lane's previous lookup if that is later. Each lookup of a lower context that the lane starts no
+later than five cycles before that cycle may go first and moves it one spacing later. The reply is
+certain four cycles after the latest send cycle, plus ``LANES`` - 1 cycles that the other lanes can
+take at the memory and one cycle for each started 32 cycles of the wait, which a register access to
+the map can take.
+
+A beat 0 of another drive or row in a context whose lookup is under way meets one of these
+outcomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Beat 0 transfers
+     - Outcome
+   * - before s+9
+     - Dropped and counted as ``busy``, and its beats 1 to 7 are dropped as out of sequence.
+   * - from s+9 until the reply is certain
+     - Free: dropped as above, or it opens a sector and starts the next lookup.
+   * - once the reply is certain
+     - Opens a sector and starts the next lookup.
+
+For example, at two lanes with the map otherwise quiet, the lookup is sent by s+5 and the reply is
+certain from s+11 (s+5+4, one cycle for the other lane and one for the register port), so a beat 0
+of another row in cycle s+9 or s+10 meets either outcome. A beat 0 of the same drive and row as the
+lookup opens a sector at any time, and its close waits for the reply.
 
 Register port
 -------------
@@ -409,7 +483,14 @@ Addresses are byte addresses. Unlisted addresses read 0 and ignore writes.
      - W1C
      - Sticky bits, set by hardware, cleared by writing 1: bit 0 mismatch reported, bit 1
        collision reported, bit 2 count error reported, bit 3 incomplete reported, bit 4 a lane
-       dropped a beat or sector. Bits [31:5] are reserved and read 0.
+       dropped a beat or sector. In A0 bits [31:5] are reserved and read 0.
+
+       B0 adds bit 5, P and Q mismatch reported, and bits [31:6] are reserved. Bit 5 is set when
+       a mismatch report with both ``p`` and ``q`` set enters the report queue, the event that
+       also loads ``LAST_REPORT``. No other report sets it, neither a mismatch with one flag nor
+       a count error with both. It resets to 0 and is cleared by writing 1 like bits 0 to 4,
+       and a set in the same cycle as that write leaves it set. A core reset clears it, also
+       when such a report enters the report queue as the reset acts.
    * - 0x00C
      - ``LAST_REPORT``
      - RO
@@ -491,8 +572,8 @@ during a reset.
      - Lanes, map lookup, crossbar, banks' logic, report unit, registers, and the core side of the
        register handshake. Initialization follows the release.
      - ``lane_ready`` low from the second ``clk_core`` edge after assertion until the
-       initialization has ended. ``rpt_valid`` falls, so a report that was on offer is withdrawn
-       and lost. A register request waits until the core is out of reset, and is then performed;
+       initialization has ended. ``rpt_valid`` low from the fifth ``clk_core`` edge after
+       assertion, so a report that was on offer is withdrawn and lost. A register request waits until the core is out of reset, and is then performed;
        an access that had not been acknowledged before the reset is performed after it.
    * - ``rst_csr_n``
      - The ``clk_csr`` side of the register handshake

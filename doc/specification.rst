@@ -146,6 +146,16 @@ through a skid buffer, so ``rpt_ready`` only enters a register. Each report that
 passes its ``{kind, p, q}`` to the register ``LAST_REPORT`` beside ``STATUS``, and ``STATUS`` is set
 from that register. B0 adds its sticky bit there.
 
+We build B0 from the frozen A0 RTL and one patch, ``eco/b0_rtl.patch``, whose changes all sit under
+```ifdef SCRUB_B0``. ``make rtl-b0`` applies it to a copy of ``rtl/`` in ``build/b0/rtl``, and B0 is
+that copy built with ``SCRUB_B0`` defined. Without the define the copy is the A0 RTL, which
+``make check-rtl-b0`` confirms by comparing both after preprocessing. The patch lowers the lane's
+compare to ``count < 2``, qualifies the input stage with ``ready_prev``, and adds the register
+``u_csr.status_pq`` beside ``status`` with the same synchronous reset, ORed into bit 5 of the read
+data. Each change fits the spare cells of a metal-only ECO. Mapped onto the spare gate types, the
+lane change needs at most six gates a lane and the status bit one spare flop and at most twenty
+gates.
+
 The register handshake is synchronized with two flops each way. The ``clk_csr`` side registers the
 request, address and data at the pins, the core side samples the held address and data after the
 synchronized request, and the read data crosses back held stable while ``csr_ack`` is high.

@@ -18,10 +18,18 @@ opened, accumulated, retired silently or with a mismatch, counted as an error ab
 as a collision, or reported as incomplete by the ageing walk or a flush.
 
 A few outcomes depend on timing that the ports do not show. The model keeps each possible outcome
-side by side and drops those that a report or a read of ``RETIRED`` rules out:
+side by side, with its own lane contexts, drop counters and bank entries, and drops those that a
+report or a read of ``RETIRED``, ``LANE_DROPS`` or ``STATUS`` rules out:
 
 * Two members of one entry that close close together may be merged at the bank, so an eleventh
   member gives either a count error or a retirement followed by a new entry.
+* A colliding update may join the collision of its tag just before it at the same entry, unless an
+  update of its own lane came between them. Each run of colliding updates can therefore be reported
+  in any grouping whose counts add up to the run.
+* A beat 0 of another drive or row that meets its context's lookup reply in flight is dropped as
+  busy or opens a sector. The model keeps both from nine cycles after the lookup's beat 0 until the
+  reply is certain, by the interface document's rule, which it follows with the lane's lookups that
+  it has seen.
 * The walk reports an untouched entry between 256 N and 512 N cycles after its last update. The
   model accepts the report anywhere in that window (with 64 cycles of slack below and 96 above) and
   requires it after the window.
@@ -34,11 +42,10 @@ other case:
 
 * The entry kept by a context belongs to one drive and one row. At fewer than four lanes two drives
   share a context, and a drive change asks the map again like a row change.
-* Drives 48 to 63 have no lane, and the testbench never sends them.
-* Updates of a tag that collides with an open entry are never sent close together, so a collision
-  always carries a count of one.
-* A beat 0 that could meet a lookup reply in flight (between 3 and 64 cycles after the lookup) is
-  never sent. The model flags such a stimulus, and the run fails.
+* An update of another tag from a different lane is never sent within 64 cycles after an entry was
+  opened or retired, because the order of the two at the bank is free and the model applies them in
+  the order in which they closed. The model flags such a stimulus, and the run fails. Updates of one
+  lane are not limited, since they reach the bank in order.
 
 Testbench
 ---------
@@ -155,6 +162,27 @@ review document, by number.
      - Random layouts, complete and partial stripe-sectors with random damage, random gaps,
        both source kinds and random ``rpt_ready``, with flushes and register checks.
      - General
+   * - ``contention``
+     - Beats of drives 48 to 63 between the beats of served sectors on both lanes, about a quarter
+       of all beats. Colliding updates of one tag back to back at an open entry, once behind an
+       update of the entry's own tag whose write is pending (seen as one collision of count 3) and
+       once alone (counts 2 and 2), then the entry's tenth member with two updates of another tag
+       right behind it, which open the freed entry. Beat 0 of another row 1 to 64 cycles after the
+       lookup's beat 0 on a quiet map (busy up to 8 cycles, opened from 9), and 7 to 48 cycles after
+       it with eleven lookups of lower contexts around it (busy up to 25 and 23 cycles on the two
+       lanes). ``LANE_DROPS`` is read after each offset. The run failed on copies of the RTL that
+       served drives 48 to 63 on lane 1, reported every collision with a count of one, or did not
+       count as busy a beat 0 decided in the cycle in which the reply arrived.
+     - Requests that meet on one resource: foreign drives beside served ones, merged collisions,
+       beat 0 against a lookup reply in flight
+
+Coverage
+--------
+
+The sign-off command's coverage check runs the test plan on the RTL. With coverage at commit 4e27c60
+plus the working-tree bench change (build/h_func), it measured 100% of lines (870 of 870) and 99.7%
+of branches (330 of 331). The branch not taken is the test-mode side of the reset synchronizer's
+output select in ``rtl/reset_sync.v``, since every run keeps ``scan_mode`` low.
 
 Four-state simulation
 ---------------------
@@ -213,10 +241,9 @@ figures and ends with PASS or FAIL, and a check that cannot read its input fails
        loaded constraints give.
    * - ``check-spares``
      - Spare area at least 2% of the cell area, a passing set in every 25 um square (laid from the
-       core's lower-left corner) that holds the centre of a logic cell, each set's scan flop on a
-       clock leaf that also clocks functional registers and on a chain from ``scan_in`` to
-       ``scan_out``, its scan enable from ``scan_en``, the status set directly below the shared
-       first-level gate, and the spare map row for row.
+       core's lower-left corner) that holds the centre of a logic cell, each set's scan flop on
+       ``clk_core`` with no clock gate above it and on a chain from ``scan_in`` to ``scan_out``,
+       its scan enable from ``scan_en``, and the spare map row for row.
    * - ``idle-power``
      - The workload run on the final netlist (it must pass the testbench), with the switching
        activity of its full-load and idle windows. Standard-cell power (the arrays left out) at
@@ -227,7 +254,7 @@ figures and ends with PASS or FAIL, and a check that cannot read its input fails
 
 Each was seen to fail on a bad input: skew and slew with a tightened limit, the spare check with a
 set removed (the squares, the broken chain and the map all failed) and with a spare flop's clock moved
-to a net that clocks no register, and the power check with the idle window replaced by the full one, with the
+behind a clock gate, and the power check with the idle window replaced by the full one, with the
 activity read at the wrong scope (0 of 469,783 pins annotated) and with a damaged netlist.
 
 Limits

@@ -41,6 +41,23 @@ package scrub_model;
   localparam bit [11:0] REG_MAP_RDATA_LO = 12'h04C;
   localparam bit [11:0] REG_MAP_RDATA_HI = 12'h050;
 
+  // Close queue entries at which lane_ready falls, and lane_ready as the lane's source sees it.
+  // The B0 DMA engine decides on the ready of the cycle before, and the B0 lane qualifies beats
+  // with that same ready, so a beat transfers at an edge where valid meets it.
+`ifdef SCRUB_B0
+  localparam int READY_THRESHOLD = 2;
+
+  function automatic bit ready_seen(logic ready, logic ready_before);
+    return ready_before === 1'b1;
+  endfunction
+`else
+  localparam int READY_THRESHOLD = 3;
+
+  function automatic bit ready_seen(logic ready, logic ready_before);
+    return ready === 1'b1;
+  endfunction
+`endif
+
   // GF(2^8), polynomial 0x11D
   function automatic bit [7:0] gf_mul(bit [7:0] a, bit [7:0] b);
     bit [7:0] product;
@@ -170,12 +187,48 @@ package scrub_model;
     bit [63:0] closed_report;
     bit closed_reported;
     bit closed_retired;
+    int closed_lane;
+    // last collision at this slot, for colliding updates of its tag that may join it
+    bit collided_valid;
+    bit [22:0] collided_tag;
+    longint collided_time;
+    int collided_count;
+    bit [63:0] collided_report;
+    bit [MAX_LANES-1:0] updated_since;
   } entry_t;
 
   // Order of updates across lanes and merges are free within this many cycles
   localparam longint ORDER_WINDOW = 64;
 
-  // Bank state and expected reports of one possible outcome
+  // Context of one drive slot in a lane
+  typedef struct {
+    bit open;
+    int expect_beat;
+    int drive;
+    bit [23:0] chunk;
+    bit [6:0] sector;
+    sig_t signature;
+    bit [15:0] entry;
+    bit kept_valid;
+    int kept_row;
+    int kept_drive;
+    bit [15:0] kept_entry;
+    longint lookup_issued;
+    longint lookup_sent;        // latest cycle in which the lookup leaves for the map
+  } context_t;
+
+  // Lookup timing, counted from the edge at which the lookup's beat 0 transferred: sent to the map
+  // after five cycles at the earliest, and its reply seen by a beat 0 four cycles after it was sent
+  localparam longint LOOKUP_SEND = 5;
+  localparam longint LOOKUP_RETURN = 4;
+
+  // Outcomes of a beat 0 against the context's kept entry
+  localparam int FIRST_KEPT = 0;
+  localparam int FIRST_BUSY = 1;
+  localparam int FIRST_LOOKUP = 2;
+  localparam int FIRST_EITHER = 3;
+
+  // Lane contexts, bank state and expected reports of one possible outcome
   class bank_world;
     entry_t entry [BANKS][WORDS];
     bit open_slot [int];
@@ -183,6 +236,9 @@ package scrub_model;
     expected_t optional [$];
     longint unsigned retired;
     bit retired_known;
+    context_t context_state [MAX_LANES][CONTEXTS];
+    int drops [MAX_LANES][4];
+    bit drop_seen;
 
     function new();
       reset();
@@ -197,6 +253,11 @@ package scrub_model;
       optional.delete();
       retired = 0;
       retired_known = 1;
+      foreach (context_state[l, c])
+        context_state[l][c] = '{default: 0};
+      foreach (drops[l, f])
+        drops[l][f] = 0;
+      drop_seen = 0;
     endfunction
 
     function bank_world copy();
@@ -208,7 +269,16 @@ package scrub_model;
       other.optional = optional;
       other.retired = retired;
       other.retired_known = retired_known;
+      other.context_state = context_state;
+      other.drops = drops;
+      other.drop_seen = drop_seen;
       return other;
+    endfunction
+
+    function void count_drop(int lane, int field);
+      if (drops[lane][field] < 255)
+        drops[lane][field]++;
+      drop_seen = 1;
     endfunction
 
     function void expect_report(bit [63:0] word, longint now);
@@ -329,11 +399,37 @@ package scrub_model;
       return 1;
     endfunction
 
+    // Returns 1 when a colliding update may also have joined the collision before it. It can only
+    // have waited in the bank's issue stage with it when no update of its own lane came between.
+    function bit may_merge_collision(update_t update, int bank, int address);
+      return entry[bank][address].count != 0 && entry[bank][address].tag != hash_tag(update.id) &&
+             entry[bank][address].collided_valid && entry[bank][address].collided_tag == hash_tag(update.id) &&
+             entry[bank][address].collided_count < 15 && !entry[bank][address].updated_since[update.lane] &&
+             update.time_closed - entry[bank][address].collided_time < ORDER_WINDOW;
+    endfunction
+
+    // The merged alternative: one collision report counts both
+    function bit apply_merged_collision(update_t update, int bank, int address);
+      bit [63:0] word;
+      int count;
+      if (!take(required, entry[bank][address].collided_report))
+        return 0;
+      count = entry[bank][address].collided_count + 1;
+      word = report_word(KIND_COLLISION, 1'b0, 1'b0, count[3:0], update.id);
+      expect_report(word, update.time_closed);
+      entry[bank][address].collided_count = count;
+      entry[bank][address].collided_report = word;
+      entry[bank][address].collided_time = update.time_closed;
+      entry[bank][address].touched_late = update.time_closed;
+      return 1;
+    endfunction
+
     // Sequential outcome of one update, with a message when the stimulus leaves it open
     function string apply(update_t update, longint walk_lo, longint walk_hi, longint walk_since);
       int bank;
       int address;
       bit [22:0] tag;
+      bit [63:0] word;
       bank = hash_bank(update.id);
       address = hash_address(update.id);
       tag = hash_tag(update.id);
@@ -347,10 +443,13 @@ package scrub_model;
           return $sformatf("update to bank %0d word %0d meets the ageing walk's window", bank, address);
       end
 
+      // Updates of one lane reach the bank in order, so only another lane's update can race
       if (entry[bank][address].count == 0) begin
         if (entry[bank][address].closed_valid && entry[bank][address].closed_tag != tag &&
+            entry[bank][address].closed_lane != update.lane &&
             update.time_closed - entry[bank][address].closed_time < ORDER_WINDOW)
           return $sformatf("update to bank %0d word %0d races the close of another tag", bank, address);
+        entry[bank][address].updated_since[update.lane] = 1;
         entry[bank][address].count = 1;
         entry[bank][address].tag = tag;
         entry[bank][address].p = update.p;
@@ -364,21 +463,31 @@ package scrub_model;
       end
 
       if (entry[bank][address].tag == tag) begin
+        entry[bank][address].updated_since[update.lane] = 1;
         entry[bank][address].count++;
         entry[bank][address].p ^= update.p;
         entry[bank][address].q ^= update.q;
         entry[bank][address].touched = update.time_closed;
         entry[bank][address].touched_late = update.time_closed;
-        if (entry[bank][address].count >= 10)
+        if (entry[bank][address].count >= 10) begin
           close_full(bank, address, update.time_closed);
+          entry[bank][address].closed_lane = update.lane;
+        end
         return "";
       end
 
       if (entry[bank][address].opened_lane != update.lane &&
           update.time_closed - entry[bank][address].opened < ORDER_WINDOW)
         return $sformatf("colliding updates to bank %0d word %0d race each other", bank, address);
-      expect_report(report_word(KIND_COLLISION, 1'b0, 1'b0, 4'd1, update.id), update.time_closed);
+      word = report_word(KIND_COLLISION, 1'b0, 1'b0, 4'd1, update.id);
+      expect_report(word, update.time_closed);
       entry[bank][address].touched_late = update.time_closed;
+      entry[bank][address].collided_valid = 1;
+      entry[bank][address].collided_tag = tag;
+      entry[bank][address].collided_time = update.time_closed;
+      entry[bank][address].collided_count = 1;
+      entry[bank][address].collided_report = word;
+      entry[bank][address].updated_since = '0;
       return "";
     endfunction
 
@@ -441,35 +550,16 @@ package scrub_model;
     return (a > b) ? a : b;
   endfunction
 
-  // Context of one drive slot in a lane
-  typedef struct {
-    bit open;
-    int expect_beat;
-    int drive;
-    bit [23:0] chunk;
-    bit [6:0] sector;
-    sig_t signature;
-    bit [15:0] entry;
-    bit kept_valid;
-    int kept_row;
-    int kept_drive;
-    bit [15:0] kept_entry;
-    longint lookup_issued;
-  } context_t;
-
-  // A lookup is surely outstanding this many cycles after its beat, and surely back after the second
-  localparam longint LOOKUP_MIN = 3;
-  localparam longint LOOKUP_MAX = 64;
-
   class engine_model;
     int lanes;
     bit [63:0] map [2][WORDS];
-    context_t context_state [MAX_LANES][CONTEXTS];
+    // drops and drop_seen show the first outcome's counters, for register reads
     int drops [MAX_LANES][4];
     bit drops_known [MAX_LANES];
     bit drop_seen;
     bit drop_seen_known;
     bit [3:0] status_reports;
+    bit both_mismatch;
     bit [3:0] last_report;
     bit [15:0] walk_interval;
     longint walk_since;
@@ -479,6 +569,8 @@ package scrub_model;
     bank_world worlds [$];
     string problems [$];
     longint closes;
+    // latest cycle from which each lane can send its next lookup
+    longint lookup_free [MAX_LANES];
 
     function new(int lane_count);
       bank_world start;
@@ -495,21 +587,19 @@ package scrub_model;
     // rst_core_n: everything but the map memories
     function void reset();
       bank_world merged;
-      foreach (context_state[l, c])
-        context_state[l][c] = '{default: 0};
-      foreach (drops[l, f])
-        drops[l][f] = 0;
       foreach (drops_known[l])
         drops_known[l] = 1;
-      drop_seen = 0;
       drop_seen_known = 1;
       status_reports = 0;
+      both_mismatch = 0;
       last_report = 0;
       walk_interval = 0;
       walk_since = 0;
       map_address = 0;
       map_low = 0;
       map_high = 0;
+      foreach (lookup_free[l])
+        lookup_free[l] = 0;
       // reports not yet out may still leave before the report unit resets
       merged = new();
       foreach (worlds[i]) begin
@@ -520,20 +610,21 @@ package scrub_model;
       end
       worlds.delete();
       worlds.push_back(merged);
+      show_first();
+    endfunction
+
+    function void show_first();
+      drops = worlds[0].drops;
+      drop_seen = worlds[0].drop_seen;
     endfunction
 
     function void note(string text);
       problems.push_back(text);
     endfunction
 
+    // Drives 48 to 63 fall in no group, so every lane drops them as foreign
     function bit serves(int lane, int drive);
       return drive < 48 && ((drive / 12) % lanes) == lane;
-    endfunction
-
-    function void count_drop(int lane, int field);
-      if (drops[lane][field] < 255)
-        drops[lane][field]++;
-      drop_seen = 1;
     endfunction
 
     function bit [15:0] map_entry(int drive, int row);
@@ -550,125 +641,200 @@ package scrub_model;
       end
     endfunction
 
-    // A beat that transferred on a lane
-    function void beat(int lane, bit [39:0] tag, beat_t data, longint now);
-      int drive;
-      bit [23:0] chunk;
-      int beat_number;
-      bit [6:0] sector;
-      int slot;
-      int row;
-      drive = tag[39:34];
-      chunk = tag[33:10];
-      beat_number = tag[2:0];
-      sector = tag[9:3];
-      if (drive >= 48)
-        note($sformatf("lane %0d: drive %0d has no defined lane", lane, drive));
-      if (!serves(lane, drive)) begin
-        count_drop(lane, DROP_FOREIGN);
-        return;
-      end
-      slot = drive % 12;
-      row = chunk % 40;
-
-      if (beat_number == 0) begin
-        bit outstanding;
-        bit same;
-        if (context_state[lane][slot].open) begin
-          count_drop(lane, DROP_SEQUENCE);
-          context_state[lane][slot].open = 0;
-        end
-        // The kept entry belongs to one drive and row. At fewer than four lanes two drives share
-        // a context, and a drive change needs a lookup like a row change.
-        same = context_state[lane][slot].kept_valid && context_state[lane][slot].kept_row == row &&
-               context_state[lane][slot].kept_drive == drive;
-        outstanding = 0;
-        if (context_state[lane][slot].kept_valid && context_state[lane][slot].lookup_issued > 0) begin
-          longint since;
-          since = now - context_state[lane][slot].lookup_issued;
-          if (since < LOOKUP_MIN)
-            outstanding = 1;
-          else if (since < LOOKUP_MAX && !same)
-            note($sformatf("lane %0d context %0d: beat 0 of row %0d %0d cycles after a lookup",
-                           lane, slot, row, since));
-        end
-        if (outstanding && !same) begin
-          count_drop(lane, DROP_BUSY);
-          return;
-        end
-        if (!same) begin
-          context_state[lane][slot].kept_valid = 1;
-          context_state[lane][slot].kept_row = row;
-          context_state[lane][slot].kept_drive = drive;
-          context_state[lane][slot].kept_entry = map_entry(drive, row);
-          context_state[lane][slot].lookup_issued = now;
-        end
-        context_state[lane][slot].open = 1;
-        context_state[lane][slot].expect_beat = 1;
-        context_state[lane][slot].drive = drive;
-        context_state[lane][slot].chunk = chunk;
-        context_state[lane][slot].sector = sector;
-        context_state[lane][slot].entry = context_state[lane][slot].kept_entry;
-        context_state[lane][slot].signature = fold_beat(data, 0);
-        return;
-      end
-
-      if (context_state[lane][slot].open && context_state[lane][slot].expect_beat == beat_number) begin
-        context_state[lane][slot].signature ^= fold_beat(data, beat_number);
-        context_state[lane][slot].expect_beat++;
-        if (beat_number == 7) begin
-          context_state[lane][slot].open = 0;
-          close(lane, slot, now);
-        end
-        return;
-      end
-      count_drop(lane, DROP_SEQUENCE);
-      context_state[lane][slot].open = 0;
+    // Cycles between two lookups that a lane sends
+    function int lookup_spacing();
+      return (lanes > 2) ? lanes : 2;
     endfunction
 
-    function void close(int lane, int slot, longint now);
-      update_t update;
-      int member;
+    // First cycle at which a beat 0 surely sees the reply. The lane may lose LANES - 1 cycles to
+    // the other lanes at the memory, and one to each register access to the map, at most one in
+    // 32 cycles.
+    function longint reply_certain(context_t state);
+      longint waiting;
+      waiting = state.lookup_sent + LOOKUP_RETURN - state.lookup_issued;
+      return state.lookup_sent + LOOKUP_RETURN + (lanes - 1) + (waiting + 31) / 32;
+    endfunction
+
+    // How beat 0 of a drive and row meets the context's kept entry. The kept entry belongs to one
+    // drive and row, so at fewer than four lanes a drive change needs a lookup like a row change.
+    function int first_beat(context_t state, int drive, int row, longint now);
+      if (state.kept_valid && state.kept_row == row && state.kept_drive == drive)
+        return FIRST_KEPT;
+      if (!state.kept_valid || state.lookup_issued == 0 || now >= reply_certain(state))
+        return FIRST_LOOKUP;
+      if (now < state.lookup_issued + LOOKUP_SEND + LOOKUP_RETURN)
+        return FIRST_BUSY;
+      return FIRST_EITHER;
+    endfunction
+
+    function void open_sector(bank_world world, int lane, int slot, bit [39:0] tag, sig_t term,
+                              bit lookup, longint now, longint sent);
+      int drive;
+      int row;
+      drive = tag[39:34];
+      row = tag[33:10] % 40;
+      if (lookup) begin
+        world.context_state[lane][slot].kept_valid = 1;
+        world.context_state[lane][slot].kept_row = row;
+        world.context_state[lane][slot].kept_drive = drive;
+        world.context_state[lane][slot].kept_entry = map_entry(drive, row);
+        world.context_state[lane][slot].lookup_issued = now;
+        world.context_state[lane][slot].lookup_sent = sent;
+      end
+      world.context_state[lane][slot].open = 1;
+      world.context_state[lane][slot].expect_beat = 1;
+      world.context_state[lane][slot].drive = drive;
+      world.context_state[lane][slot].chunk = tag[33:10];
+      world.context_state[lane][slot].sector = tag[9:3];
+      world.context_state[lane][slot].entry = world.context_state[lane][slot].kept_entry;
+      world.context_state[lane][slot].signature = term;
+    endfunction
+
+    // A new lookup is sent after those the lane already has, and ahead of every waiting lookup of a
+    // higher context that is still unsent when it becomes ready
+    function void lookup_started(int lane, int slot, longint now, longint sent);
+      lookup_free[lane] = sent + lookup_spacing();
+      foreach (worlds[i])
+        for (int c = slot + 1; c < CONTEXTS; c++)
+          if (worlds[i].context_state[lane][c].lookup_issued > 0 &&
+              worlds[i].context_state[lane][c].lookup_sent >= now + LOOKUP_SEND)
+            worlds[i].context_state[lane][c].lookup_sent += lookup_spacing();
+    endfunction
+
+    // A beat that transferred on a lane, in every outcome
+    function void beat(int lane, bit [39:0] tag, beat_t data, longint now);
+      int beat_number;
+      int slot;
+      sig_t term;
+      longint sent;
+      bit started;
+      bit closed;
+      bit closing [$];
+      bank_world forks [$];
+      beat_number = tag[2:0];
+      if (!serves(lane, tag[39:34])) begin
+        foreach (worlds[i])
+          worlds[i].count_drop(lane, DROP_FOREIGN);
+        show_first();
+        return;
+      end
+      slot = tag[39:34] % 12;
+      term = fold_beat(data, beat_number);
+      sent = max_time(lookup_free[lane], now + LOOKUP_SEND);
+
+      // A beat 0 of another drive or row may meet the reply of the context's lookup on its way, and
+      // then either outcome is kept
+      foreach (worlds[i]) begin
+        closing.push_back(0);
+        if (beat_number == 0) begin
+          int outcome;
+          if (worlds[i].context_state[lane][slot].open) begin
+            worlds[i].count_drop(lane, DROP_SEQUENCE);
+            worlds[i].context_state[lane][slot].open = 0;
+          end
+          outcome = first_beat(worlds[i].context_state[lane][slot], tag[39:34], tag[33:10] % 40, now);
+          if (outcome == FIRST_EITHER) begin
+            bank_world other;
+            other = worlds[i].copy();
+            open_sector(other, lane, slot, tag, term, 1, now, sent);
+            forks.push_back(other);
+            outcome = FIRST_BUSY;
+          end
+          if (outcome == FIRST_BUSY)
+            worlds[i].count_drop(lane, DROP_BUSY);
+          else
+            open_sector(worlds[i], lane, slot, tag, term, outcome == FIRST_LOOKUP, now, sent);
+        end else if (worlds[i].context_state[lane][slot].open &&
+                     worlds[i].context_state[lane][slot].expect_beat == beat_number) begin
+          worlds[i].context_state[lane][slot].signature ^= term;
+          worlds[i].context_state[lane][slot].expect_beat++;
+          if (beat_number == 7) begin
+            worlds[i].context_state[lane][slot].open = 0;
+            closing[i] = 1;
+          end
+        end else begin
+          worlds[i].count_drop(lane, DROP_SEQUENCE);
+          worlds[i].context_state[lane][slot].open = 0;
+        end
+      end
+      started = forks.size() > 0;
+      foreach (worlds[i])
+        started |= worlds[i].context_state[lane][slot].lookup_issued == now;
+      if (started)
+        lookup_started(lane, slot, now, sent);
+      if (forks.size() > 0)
+        $display("model: lane %0d context %0d beat 0 at cycle %0d may meet its lookup's reply", lane, slot, now);
+      closed = 0;
+      foreach (closing[i])
+        closed |= closing[i];
+      if (closed)
+        close(lane, slot, now, closing);
+      foreach (forks[i])
+        worlds.push_back(forks[i]);
+      if (worlds.size() > 64)
+        note("more than 64 possible outcomes");
+      show_first();
+    endfunction
+
+    // The sector that beat 7 closed, in each outcome where it was open
+    function void close(int lane, int slot, longint now, bit closing [$]);
       bank_world forks [$];
       longint walk_lo;
       longint walk_hi;
+      bit walked;
+      update_t update;
+      string merges [$];
       closes++;
-      member = context_state[lane][slot].entry[3:0];
-      if (member >= 10)
-        return;
-      update.id.period = context_state[lane][slot].chunk / 40;
-      update.id.stripe = context_state[lane][slot].entry[11:4];
-      update.id.sector = context_state[lane][slot].sector;
-      update.member = member;
-      update.p = scale(context_state[lane][slot].signature, coefficient_p(member));
-      update.q = scale(context_state[lane][slot].signature, coefficient_q(member));
-      update.lane = lane;
-      update.time_closed = now;
-      tick(now);
-      walk_bounds(walk_lo, walk_hi);
-      foreach (worlds[i]) begin
-        string problem;
-        int bank;
-        int address;
-        bank = hash_bank(update.id);
-        address = hash_address(update.id);
-        if (worlds[i].may_merge(update, bank, address)) begin
-          bank_world other;
-          other = worlds[i].copy();
-          if (other.apply_merged(update, bank, address))
-            forks.push_back(other);
+      walked = 0;
+      foreach (closing[i])
+        if (closing[i] && worlds[i].context_state[lane][slot].entry[3:0] < 10) begin
+          context_t state;
+          string problem;
+          int member;
+          int bank;
+          int address;
+          state = worlds[i].context_state[lane][slot];
+          member = state.entry[3:0];
+          update.id.period = state.chunk / 40;
+          update.id.stripe = state.entry[11:4];
+          update.id.sector = state.sector;
+          update.member = member;
+          update.p = scale(state.signature, coefficient_p(member));
+          update.q = scale(state.signature, coefficient_q(member));
+          update.lane = lane;
+          update.time_closed = now;
+          if (!walked) begin
+            tick(now);
+            walk_bounds(walk_lo, walk_hi);
+            walked = 1;
+          end
+          bank = hash_bank(update.id);
+          address = hash_address(update.id);
+          if (worlds[i].may_merge(update, bank, address)) begin
+            bank_world other;
+            other = worlds[i].copy();
+            if (other.apply_merged(update, bank, address)) begin
+              forks.push_back(other);
+              merges.push_back("merge into a count error");
+            end
+          end
+          if (worlds[i].may_merge_collision(update, bank, address)) begin
+            bank_world other;
+            other = worlds[i].copy();
+            if (other.apply_merged_collision(update, bank, address)) begin
+              forks.push_back(other);
+              merges.push_back("join the collision before it");
+            end
+          end
+          problem = worlds[i].apply(update, walk_lo, walk_hi, walk_since);
+          if (problem != "")
+            note(problem);
         end
-        problem = worlds[i].apply(update, walk_lo, walk_hi, walk_since);
-        if (problem != "")
-          note(problem);
-      end
       foreach (forks[i])
         worlds.push_back(forks[i]);
-      if (forks.size() > 0)
-        $display("model: update to period %0d stripe %0d sector %0d may merge into a count error",
-                 update.id.period, update.id.stripe, update.id.sector);
-      if (worlds.size() > 64)
-        note("more than 64 possible outcomes");
+      if (merges.size() > 0)
+        $display("model: update to period %0d stripe %0d sector %0d may %s", update.id.period,
+                 update.id.stripe, update.id.sector, merges[0]);
     endfunction
 
     // Entries that the walk must have reported by now, in every outcome
@@ -692,12 +858,13 @@ package scrub_model;
     function void clear(longint now, bit traffic_before, bit during_flush);
       longint window;
       window = traffic_before ? 256 : 0;
-      foreach (worlds[i])
+      foreach (worlds[i]) begin
         worlds[i].clear(now, window, during_flush);
-      foreach (context_state[l, c]) begin
-        context_state[l][c].open = 0;
-        context_state[l][c].kept_valid = 0;
-        context_state[l][c].lookup_issued = 0;
+        foreach (worlds[i].context_state[l, c]) begin
+          worlds[i].context_state[l][c].open = 0;
+          worlds[i].context_state[l][c].kept_valid = 0;
+          worlds[i].context_state[l][c].lookup_issued = 0;
+        end
       end
       if (traffic_before) begin
         foreach (drops_known[l])
@@ -720,10 +887,15 @@ package scrub_model;
         return 0;
       end
       worlds = alive;
+      show_first();
       // a report that leaves during rst_core_n entered a queue whose registers are resetting
       if (counts) begin
         status_reports[word[63:62]] = 1;
         last_report = word[63:60];
+`ifdef SCRUB_B0
+        if (word[63:62] == KIND_MISMATCH && word[61] && word[60])
+          both_mismatch = 1;
+`endif
       end
       text = "";
       return 1;
@@ -760,6 +932,7 @@ package scrub_model;
       if (done.size() == 0)
         return 0;
       worlds = done;
+      show_first();
       return 1;
     endfunction
 
@@ -771,9 +944,15 @@ package scrub_model;
         REG_STATUS: begin
           status_reports &= ~data[3:0];
           if (data[4]) begin
+            foreach (worlds[i])
+              worlds[i].drop_seen = 0;
             drop_seen = 0;
             drop_seen_known = 1;
           end
+`ifdef SCRUB_B0
+          if (data[5])
+            both_mismatch = 0;
+`endif
         end
         REG_WALK_INTERVAL: begin
           walk_interval = data[15:0];
@@ -789,14 +968,18 @@ package scrub_model;
         REG_MAP_WDATA_HI: begin
           map_high = data;
           map[map_address[8]][map_address[7:0]] = {map_high, map_low};
-          foreach (context_state[l, c])
-            context_state[l][c].kept_valid = 0;
+          foreach (worlds[i])
+            foreach (worlds[i].context_state[l, c])
+              worlds[i].context_state[l][c].kept_valid = 0;
         end
         default:
           if (address >= REG_LANE_DROPS && address < REG_LANE_DROPS + 32) begin
             int lane;
             lane = (address - REG_LANE_DROPS) / 4;
             if (lane < lanes) begin
+              foreach (worlds[i])
+                for (int f = 0; f < 4; f++)
+                  worlds[i].drops[lane][f] = 0;
               for (int f = 0; f < 4; f++)
                 drops[lane][f] = 0;
               drops_known[lane] = 1;
@@ -815,7 +998,11 @@ package scrub_model;
         REG_STATUS: begin
           if (!drop_seen_known)
             return 0;
+`ifdef SCRUB_B0
+          value = {26'd0, both_mismatch, drop_seen, status_reports};
+`else
           value = {27'd0, drop_seen, status_reports};
+`endif
         end
         REG_LAST_REPORT: value = {28'd0, last_report};
         REG_WALK_INTERVAL: value = {16'd0, walk_interval};
@@ -856,6 +1043,34 @@ package scrub_model;
         return 0;
       end
       worlds = agree;
+      show_first();
+      return 1;
+    endfunction
+
+    // The drop counters and STATUS bit 4 may also differ between outcomes
+    function bit check_read(bit [11:0] address, bit [31:0] value, output string text);
+      bank_world agree [$];
+      bit [31:0] expected;
+      bit [31:0] first;
+      text = "";
+      first = 0;
+      foreach (worlds[i]) begin
+        bit known;
+        drops = worlds[i].drops;
+        drop_seen = worlds[i].drop_seen;
+        known = expected_read(address, expected);
+        if (i == 0)
+          first = expected;
+        if (!known || expected == value)
+          agree.push_back(worlds[i]);
+      end
+      if (agree.size() == 0) begin
+        show_first();
+        text = $sformatf("register %03h reads %08h, expected %08h", address, value, first);
+        return 0;
+      end
+      worlds = agree;
+      show_first();
       return 1;
     endfunction
   endclass

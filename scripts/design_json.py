@@ -1,14 +1,20 @@
 #!/usr/bin/env python3
-"""Writes design.json from rtl/ and tb/; the file says it is generated."""
+"""Writes design.json, or design_b0.json for the B0 revision, from rtl/ and tb/; the file says it is generated."""
+import argparse
 import json
 import pathlib
+
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("--revision", choices=["a0", "b0"], default="a0",
+                    help="b0 names the patched copy of the RTL in build/b0/rtl and defines SCRUB_B0")
+revision = parser.parse_args().revision
 
 root = pathlib.Path(__file__).resolve().parent.parent
 rtl = sorted(str(p.relative_to(root)) for p in (root / "rtl").glob("*.v"))
 bench_files = ["model/scrub_model.sv", "tb/models/memory_preload.sv", "tb/scrub_stimulus.sv", "tb/scrub_engine_tb.sv"]
 runs = ["+test=workload", "+test=registers", "+test=errors", "+test=layout", "+test=maintenance",
         "+test=queue", "+test=resets", "+test=csr_resets", "+test=random_start +seed=3 +verilator+rand+reset+2",
-        "+test=random +seed=1", "+test=random +seed=2"]
+        "+test=random +seed=1", "+test=random +seed=2", "+test=contention"]
 design = {
     "top": "scrub_engine",
     "files": rtl,
@@ -29,4 +35,11 @@ design = {
     "goal": {"figure": "bench_lane_gbps", "claimed": None},
     "lineage": {"kind": "own", "documents": []},
 }
-(root / "design.json").write_text(json.dumps(design, indent=2) + "\n")
+
+# B0 is the frozen RTL with eco/b0_rtl.patch applied to a copy (make rtl-b0), built with SCRUB_B0
+if revision == "b0":
+    design["files"] = [f"build/b0/rtl/{pathlib.Path(name).name}" for name in rtl]
+    design["defines"] = ["SCRUB_B0"]
+    design["bench"]["defines"] = ["SCRUB_B0"]
+output = "design_b0.json" if revision == "b0" else "design.json"
+(root / output).write_text(json.dumps(design, indent=2) + "\n")

@@ -93,6 +93,15 @@ module scrub_engine_tb;
   bit wait_for_ready [LANE_LIMIT];
   longint transfers [LANE_LIMIT];
   longint last_transfer;
+  bit ready_before [LANE_LIMIT];
+
+`ifdef SCRUB_B0
+  // The B0 source sees lane_ready one edge late, so it may still count a beat as sent at the third
+  // edge of rst_core_n. The lane is in reset by then and the beat is lost with it.
+  localparam int RESET_TRANSFER_EDGES = 3;
+`else
+  localparam int RESET_TRANSFER_EDGES = 2;
+`endif
 
   // report sink
   int ready_percent;
@@ -176,6 +185,7 @@ module scrub_engine_tb;
       gap_left[l] = 0;
       wait_for_ready[l] = 0;
       transfers[l] = 0;
+      ready_before[l] = 0;
     end
   end
 
@@ -234,10 +244,10 @@ module scrub_engine_tb;
 
     // lane transfers
     for (int l = 0; l < LANE_LIMIT; l++) begin
-      if (lane_valid[l] && lane_ready[l] === 1'b1) begin
+      if (lane_valid[l] && ready_seen(lane_ready[l], ready_before[l])) begin
         if (l >= lanes)
           fail($sformatf("lane %0d is not built but took a beat", l));
-        else if (!rst_core_n && core_reset_edges > 2)
+        else if (!rst_core_n && core_reset_edges > RESET_TRANSFER_EDGES)
           fail($sformatf("lane %0d took a beat at edge %0d of rst_core_n", l, core_reset_edges));
         else if (rst_core_n && model != null)
           model.beat(l, lane_tag[40 * l +: 40], lane_data[512 * l +: 512], cycle);
@@ -253,12 +263,13 @@ module scrub_engine_tb;
         end
         if (gap_left[l] > 0)
           gap_left[l]--;
-        else if (!wait_for_ready[l] || lane_ready[l] === 1'b1) begin
+        else if (!wait_for_ready[l] || ready_seen(lane_ready[l], ready_before[l])) begin
           next_valid[l] = 1'b1;
           lane_tag[40 * l +: 40] <= stim.lane_out[l][0].tag;
           lane_data[512 * l +: 512] <= stim.lane_out[l][0].data;
         end
       end
+      ready_before[l] = (lane_ready[l] === 1'b1);
     end
     lane_valid <= next_valid;
 
@@ -466,14 +477,17 @@ module scrub_engine_tb;
   // Read a register and compare it with the model
   task automatic csr_check(bit [11:0] address);
     bit [31:0] value;
-    bit [31:0] expected;
     string text;
     csr_read(address, value);
+`ifdef SCRUB_B0
+    if ((address & 12'hFE0) == REG_LANE_DROPS && value[31:24] !== 8'd0)
+      fail($sformatf("lane %0d counted %0d overflows", (address - REG_LANE_DROPS) / 4, value[31:24]));
+`endif
     if ((address & 12'hFFC) == REG_RETIRED) begin
       if (!model.check_retired(value, text))
         fail(text);
-    end else if (model.expected_read(address, expected) && value !== expected)
-      fail($sformatf("register %03h reads %08h, expected %08h", address, value, expected));
+    end else if (!model.check_read(address, value, text))
+      fail(text);
   endtask
 
   task automatic check_registers();

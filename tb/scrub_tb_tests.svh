@@ -132,6 +132,10 @@
     stim.emit(0, 0);
     drain(20000);
     check_registers();
+
+`ifdef SCRUB_B0
+    status_both_quiet();
+`endif
   endtask
   // ------------------------------------------------------------------
   // registers and the map through the register port
@@ -244,6 +248,10 @@
     join
     drain(20000);
     check_registers();
+
+`ifdef SCRUB_B0
+    status_both_same_cycle();
+`endif
   endtask
 
   // ------------------------------------------------------------------
@@ -387,6 +395,10 @@
 
     flush_all();
     check_registers();
+
+`ifdef SCRUB_B0
+    status_both_kinds(period + 5);
+`endif
   endtask
 
   // ------------------------------------------------------------------
@@ -696,7 +708,7 @@
   endtask
 
   // Spaced closes for the stopped bank, one per lane at a time. Returns how many each lane took
-  // before lane_ready fell, which is the update path's room plus three.
+  // before lane_ready fell, which is the update path's room plus the ready threshold.
   task automatic fill_update_path(int bank, int limit [LANE_LIMIT], output int taken [LANE_LIMIT]);
     bit stopped [LANE_LIMIT];
     int next [LANE_LIMIT];
@@ -747,7 +759,7 @@
     for (int l = 0; l < lanes; l++) begin
       if (lane_ready[l] === 1'b1)
         fail($sformatf("lane %0d never stopped while its updates waited for a stopped bank", l));
-      room[l] = taken[l] - 3;
+      room[l] = taken[l] - READY_THRESHOLD;
       $display("lane %0d: the update path holds %0d closes behind a stopped bank", l, room[l]);
     end
     ready_hold = 0;
@@ -795,7 +807,7 @@
   // place there stops after as many closes. Spare sectors show it: they leave the close queue
   // without room, unless a close waits at its head. Behind a stopped bank, closes and spare
   // sectors in turn are held from the first close that finds no room, so the third held entry,
-  // on which lane_ready falls, is a close.
+  // on which lane_ready falls, is a close. In B0 it falls on the second, a spare sector.
   task automatic queue_threshold(int bank);
     bit stopped [LANE_LIMIT];
     bit last_spare [LANE_LIMIT];
@@ -839,8 +851,14 @@
       for (int l = 0; l < lanes; l++)
         if (!stopped[l] && lane_ready[l] !== 1'b1) begin
           stopped[l] = 1;
+`ifdef SCRUB_B0
+          // threshold 2: the second held entry, a spare sector, drops lane_ready
+          if (!last_spare[l])
+            fail($sformatf("lane %0d kept lane_ready with two entries held, a close and a spare sector", l));
+`else
           if (last_spare[l])
             fail($sformatf("lane %0d dropped lane_ready with two entries held, a close and a spare sector", l));
+`endif
         end
     end
     for (int l = 0; l < lanes; l++)
@@ -1062,6 +1080,10 @@
     join
     drain(20000);
     check_registers();
+
+`ifdef SCRUB_B0
+    status_both_core_reset();
+`endif
   endtask
 
   // ------------------------------------------------------------------
@@ -1153,6 +1175,10 @@
     stim.emit(0, 0);
     drain(20000);
     check_registers();
+
+`ifdef SCRUB_B0
+    status_both_csr_reset();
+`endif
   endtask
 
   // ------------------------------------------------------------------
@@ -1247,6 +1273,430 @@
     check_registers();
   endtask
 
+  // ------------------------------------------------------------------
+  // requests that meet on one resource
+
+  localparam int COLLISION_ROW = 5;
+  localparam int COLLISION_STRIPE = 40;
+  localparam int FOREIGN_ROW = 10;
+  localparam int LOOKUP_FIRST_ROW = 20;
+  localparam int LOOKUP_STRIPE = 128;
+
+  // Lookup targets: the highest context that the lane's own group gives, on lane 0 and lane 1, one
+  // on each map memory
+  function automatic int lookup_target(int lane);
+    return (lane == 0) ? 11 : 22;
+  endfunction
+
+  // Stripes of the four lookup rows differ in bits [2:0] alone, so no two of their entries collide
+  function automatic void contention_layout();
+    stim.layout_spares();
+    for (int m = 0; m < 10; m++)
+      stim.layout_place(COLLISION_ROW, m, COLLISION_STRIPE, m);
+    stim.work_row = FOREIGN_ROW;
+    stim.work_first = 64;
+    stim.work_stripes = stim.workload_layout(FOREIGN_ROW, stim.work_first);
+    for (int r = 0; r < 4; r++)
+      for (int l = 0; l < 2; l++)
+        stim.layout_place(LOOKUP_FIRST_ROW + r, lookup_target(l), LOOKUP_STRIPE + 4 * l + r, 3);
+  endfunction
+
+  // Beats of drives 48 to 63 between the beats of served sectors, on every lane, so they also come
+  // in the same cycles as served beats of the other lanes
+  task automatic foreign_beside_served(int period);
+    int sent [LANE_LIMIT];
+    stim.work_period = period;
+    stim.add_workload_sectors(0, 3, 50);
+    stim.emit(0, 0);
+    for (int l = 0; l < lanes; l++) begin
+      sent[l] = 0;
+      for (int i = stim.lane_out[l].size(); i >= 0; i--)
+        if (stim.random_below(3) == 0) begin
+          scrub_stimulus::lane_beat_t item;
+          item.gap = 0;
+          item.tag = stim.make_tag(48 + stim.random_below(16), stim.random_below(1 << 24), stim.random_below(128),
+                                   stim.random_below(8));
+          item.data = stim.random_beat(stim.random64());
+          stim.lane_out[l].insert(i, item);
+          sent[l]++;
+        end
+      $display("foreign: lane %0d: %0d beats of drives 48 to 63 among %0d", l, sent[l], stim.lane_out[l].size());
+    end
+    drain(20000);
+    check_registers();
+  endtask
+
+  // Members of the collision stripe-sector in one period, on their own contexts of lane 0. Beats go
+  // context by context, so the sectors close in consecutive cycles.
+  task automatic collision_members(int period, int sector, bit [63:0] salt, bit [9:0] members);
+    stim.make_stripe_data(period, COLLISION_STRIPE, sector, salt);
+    stim.add_members(period, COLLISION_STRIPE, sector, members);
+  endtask
+
+  // An entry open for period p takes updates of periods p+1 to p+3, which hash to the same entry
+  // with other tags. The colliding runs reach the bank back to back, once behind an update whose
+  // write is pending and once on their own, and may merge into fewer collision reports. Then the
+  // tenth member retires the entry with the next tag's updates right behind it.
+  task automatic collisions_merged(int period);
+    int sector;
+    bit [63:0] salt;
+    sector = stim.random_below(128);
+    salt = stim.new_salt();
+
+    collision_members(period, sector, salt, 10'h3C0);
+    stim.emit(0, 0);
+    drain(20000);
+
+    // one update of the open tag, its write pending while three colliding updates arrive
+    collision_members(period, sector, salt, 10'h002);
+    collision_members(period + 1, sector, stim.new_salt(), 10'h01C);
+    stim.emit(0, 0);
+    drain(20000);
+    check_registers();
+
+    // four colliding updates alone
+    collision_members(period + 2, sector, stim.new_salt(), 10'h00F);
+    stim.emit(0, 0);
+    drain(20000);
+    check_registers();
+
+    // the tenth member, then two updates of another tag open the entry it frees
+    collision_members(period, sector, salt, 10'h01D);
+    stim.emit(0, 0);
+    drain(20000);
+    collision_members(period, sector, salt, 10'h020);
+    collision_members(period + 3, sector, stim.new_salt(), 10'h0C0);
+    stim.emit(0, 0);
+    drain(20000);
+    check_registers();
+    flush_all();
+    check_registers();
+  endtask
+
+  // Drop counters of a lane, checked against the outcomes that the model keeps, then cleared
+  task automatic lookup_drops(int lane, output bit [31:0] value);
+    string text;
+    csr_read(REG_LANE_DROPS + 12'(4 * lane), value);
+    if (!model.check_read(REG_LANE_DROPS + 12'(4 * lane), value, text))
+      fail(text);
+    csr_write(REG_LANE_DROPS + 12'(4 * lane), 0);
+  endtask
+
+  // Beat 0 of another row against the lookup of the context's previous beat 0, at each offset in
+  // cycles. The quiet pass has no other lookup. The loaded pass starts lookups in the lower
+  // contexts of the lane before and after the target's, which all go first, so its reply comes
+  // late. Rows alternate between trials, so every first beat 0 makes a new lookup.
+  task automatic lookup_offsets(int period, bit loaded, int first_offset, int last_offset, int first_sector);
+    string outcome [LANE_LIMIT];
+    for (int l = 0; l < 2; l++)
+      outcome[l] = "";
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      int first_row;
+      int second_row;
+      int sector;
+      first_row = LOOKUP_FIRST_ROW + 2 * (offset % 2);
+      second_row = first_row + 1;
+      sector = first_sector + offset - first_offset;
+      for (int l = 0; l < 2; l++) begin
+        int drive;
+        int context_count;
+        int position;
+        drive = lookup_target(l);
+        context_count = drive % 12;
+        if (loaded)
+          for (int c = context_count / 2; c < context_count; c++)
+            stim.push_beat(l, stim.make_tag(12 * l + c, 40 * period + first_row, sector, 0),
+                           stim.random_beat(stim.random64()), 0);
+        stim.push_beat(l, stim.make_tag(drive, 40 * period + first_row, sector, 0), stim.random_beat(stim.random64()), 0);
+        position = 0;
+        if (loaded)
+          for (int c = 0; c < context_count / 2; c++) begin
+            stim.push_beat(l, stim.make_tag(12 * l + c, 40 * period + first_row, sector, 0),
+                           stim.random_beat(stim.random64()), 0);
+            position++;
+          end
+        else
+          for (int b = 1; b < 8 && b < offset; b++) begin
+            stim.push_beat(l, stim.make_tag(drive, 40 * period + first_row, sector, b), stim.random_beat(stim.random64()), 0);
+            position++;
+          end
+        stim.push_beat(l, stim.make_tag(drive, 40 * period + second_row, sector, 0), stim.random_beat(stim.random64()),
+                       offset - position - 1);
+        for (int b = 1; b < 8; b++)
+          stim.push_beat(l, stim.make_tag(drive, 40 * period + second_row, sector, b), stim.random_beat(stim.random64()), 0);
+      end
+      wait_lanes(2000);
+      wait_cycles(60);
+      for (int l = 0; l < 2; l++) begin
+        bit [31:0] value;
+        lookup_drops(l, value);
+        outcome[l] = {outcome[l], (value[23:16] != 0) ? "b" : "o"};
+      end
+    end
+    for (int l = 0; l < 2; l++)
+      $display("lookup: lane %0d %s pass, offsets %0d to %0d: %s (b busy, o opened)", l, loaded ? "loaded" : "quiet",
+               first_offset, last_offset, outcome[l]);
+    drain(20000);
+    check_registers();
+  endtask
+
+  task automatic test_contention();
+    int period;
+    power_on();
+    contention_layout();
+    load_map(0, 0, 39);
+    period = 1 + stim.random_below(400000);
+    foreign_beside_served(period);
+    collisions_merged(period + 10);
+    lookup_offsets(period + 20, 0, 1, 64, 0);
+    lookup_offsets(period + 20, 1, 7, 48, 64);
+    flush_all();
+    check_registers();
+  endtask
+
+`ifdef SCRUB_B0
+  // ------------------------------------------------------------------
+  // B0: STATUS bit 5, set by a mismatch with both P and Q flags
+
+  task automatic expect_both(bit expected, string when);
+    bit [31:0] value;
+    csr_read(REG_STATUS, value);
+    if (value[5] !== expected)
+      fail($sformatf("STATUS reads %08h %s, bit 5 should be %0d", value, when, expected));
+  endtask
+
+  // One stripe-sector of the workload row with a damaged data member, so both sums are not zero
+  task automatic pass_both_mismatch(int sector);
+    stim.add_stripe_sector(stim.work_period, stim.work_first, sector, stim.all_members(), stim.random_below(8),
+                           stim.new_salt());
+    stim.emit(0, 0);
+    drain(20000);
+  endtask
+
+  // Nine members of a damaged stripe-sector of the workload row, which leave its entry open
+  task automatic nine_members(int sector);
+    stim.make_stripe_data(stim.work_period, stim.work_first, sector, stim.new_salt());
+    stim.corrupt_member(stim.random_below(8));
+    stim.add_members(stim.work_period, stim.work_first, sector, 10'h1FF);
+    stim.emit(0, 0);
+    wait_lanes(2000);
+    wait_cycles(100);
+  endtask
+
+  // Review case S3: a pass sets the bit, and firmware clears it once the lanes and banks are idle
+  task automatic status_both_quiet();
+    csr_write(REG_STATUS, 32'h20);
+    expect_both(0, "after a write of 1 to bit 5");
+    pass_both_mismatch(100);
+    expect_both(1, "after a retirement with P and Q mismatched");
+    wait_cycles(2000);
+    csr_write(REG_STATUS, 32'h20);
+    expect_both(0, "after a write of 1 to bit 5 with the lanes quiet");
+    check_registers();
+  endtask
+
+  // Damage in P alone, then in Q alone, leaves bit 5 clear; damage in a data member sets it
+  task automatic status_both_kinds(int period);
+    int damaged [3] = '{8, 9, 0};
+    int stripe;
+    int sector;
+    csr_write(REG_STATUS, 32'h3F);
+    for (int k = 0; k < 3; k++) begin
+      do begin
+        stripe = stim.random_below(186);
+        sector = stim.random_below(128);
+      end while (!stim.claim(period, stripe, sector));
+      stim.add_stripe_sector(period, stripe, sector, stim.all_members(),
+                             (k == 2) ? stim.random_below(8) : damaged[k], stim.new_salt());
+      stim.emit(0, 0);
+      drain(20000);
+      expect_both(k == 2, (k == 0) ? "after a mismatch in P alone" : (k == 1) ? "after a mismatch in Q alone" :
+                  "after a mismatch in P and Q");
+      check_registers();
+    end
+    csr_write(REG_STATUS, 32'h3F);
+    status_both_count_error(period + 1);
+    flush_all();
+    expect_both(0, "after count errors and incomplete reports");
+    check_registers();
+  endtask
+
+  // The tenth member and a repeated data member close back to back on one lane, the tenth first.
+  // The bank either merges them into a count error with both flags, or retires the ten silently
+  // and opens a new entry that the flush reports as incomplete. Neither may set bit 5.
+  task automatic status_both_count_error(int period);
+    bit [31:0] retired_before;
+    bit [31:0] retired_after;
+    int stripe;
+    int sector;
+    int repeated;
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      do begin
+        stripe = stim.random_below(186);
+        sector = stim.random_below(128);
+        repeated = stim.random_below(8);
+      end while (stim.lane_of(stim.member_drive[stripe][repeated]) != stim.lane_of(stim.member_drive[stripe][9]) ||
+                 stim.member_drive[stripe][repeated] % 12 <= stim.member_drive[stripe][9] % 12 ||
+                 !stim.claim(period, stripe, sector));
+      stim.make_stripe_data(period, stripe, sector, stim.new_salt());
+      stim.add_members(period, stripe, sector, 10'h1FF);
+      stim.emit(0, 0);
+      drain(20000);
+      csr_read(REG_RETIRED, retired_before);
+      stim.add_members(period, stripe, sector, 10'h200 | 10'(1 << repeated));
+      stim.emit(0, 0);
+      drain(20000);
+      csr_read(REG_RETIRED, retired_after);
+      if (retired_after == retired_before)
+        $display("status: the tenth member and a repeated one merged into a count error");
+      else
+        $display("status: the tenth member retired and a repeated one opened a new entry");
+      expect_both(0, "after a count error or a silent retirement");
+    end
+  endtask
+
+  // A clk_csr edge well away from every clk_core edge. A write started at such an edge crosses at
+  // the same core edge, counted from it, in every trial.
+  task automatic wait_csr_phase();
+    real phase;
+    do begin
+      @(posedge clk_csr);
+      phase = $realtime - period_ns / 2.0;
+      phase = phase - period_ns * $floor(phase / period_ns);
+    end while (phase < 0.2 * period_ns || phase > 0.5 * period_ns);
+  endtask
+
+  // A write of 1 to bits 0 and 5 against the report that sets both. The cycle of the set cannot be
+  // seen at the ports, so the last member starts one core cycle later in each trial. Bit 0 follows
+  // the same rule as bit 5, so both must end alike in every trial, and the trial in which they first
+  // survive the write is the one where write and set meet.
+  task automatic status_both_same_cycle();
+    localparam int TRIALS = 32;
+    localparam int FIRST_DELAY = 44;
+    bit [31:0] value;
+    bit survived [$];
+    int first_survivor;
+
+    pass_both_mismatch(79);
+    csr_write(REG_STATUS, 32'h21);
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      nine_members(80 + trial);
+      wait_csr_phase();
+      fork
+        begin
+          repeat (10) @(posedge clk_csr);
+          csr_write(REG_STATUS, 32'h21);
+        end
+        begin
+          wait_cycles(FIRST_DELAY + trial);
+          stim.add_members(stim.work_period, stim.work_first, 80 + trial, 10'h200);
+          stim.emit(0, 0);
+        end
+      join
+      drain(20000);
+      csr_read(REG_STATUS, value);
+      if (value[5] !== value[0])
+        fail($sformatf("STATUS reads %08h after a write met the set %0d cycles into the trial", value,
+                       FIRST_DELAY + trial));
+      survived.push_back(value[0]);
+      csr_write(REG_STATUS, 32'h21);
+    end
+
+    first_survivor = -1;
+    foreach (survived[i])
+      if (survived[i] && first_survivor < 0)
+        first_survivor = i;
+    if (first_survivor <= 0)
+      fail("the write never came after the set");
+    else begin
+      $display("status: the set first survived the write with the last member %0d cycles in",
+               FIRST_DELAY + first_survivor);
+      for (int i = first_survivor; i < TRIALS; i++)
+        if (!survived[i])
+          fail($sformatf("the write cleared a set that came %0d cycles after the first to survive",
+                         i - first_survivor));
+    end
+    check_registers();
+  endtask
+
+  // Each trial starts from a core reset, so the last member waits for the same lookups
+  task automatic last_member_after_reset(int sector, output longint latency);
+    pulse_core_reset(4);
+    wait_ready(2000);
+    nine_members(sector);
+    stim.add_members(stim.work_period, stim.work_first, sector, 10'h200);
+    stim.emit(0, 0);
+    latency = 0;
+    while (rpt_valid !== 1'b1 && latency < 2000) begin
+      @(posedge clk_core);
+      latency++;
+    end
+    drain(20000);
+  endtask
+
+  // rst_core_n alone with the bit set, then in each cycle around the report that sets it
+  task automatic status_both_core_reset();
+    longint latency;
+    longint reports_before;
+    int left;
+    int lost;
+
+    pass_both_mismatch(100);
+    expect_both(1, "after a retirement with P and Q mismatched");
+    #(stim.random_below(700) / 1000.0);
+    pulse_core_reset(4);
+    wait_ready(2000);
+    expect_both(0, "after rst_core_n alone");
+    check_registers();
+
+    last_member_after_reset(101, latency);
+    $display("status: the last member's report is offered %0d cycles after its first beat", latency);
+    expect_both(1, "after a retirement with P and Q mismatched");
+    left = 0;
+    lost = 0;
+    for (int k = -14; k <= 2; k++) begin
+      pulse_core_reset(4);
+      wait_ready(2000);
+      nine_members(102);
+      reports_before = reports;
+      fork
+        begin
+          stim.add_members(stim.work_period, stim.work_first, 102, 10'h200);
+          stim.emit(0, 0);
+        end
+        begin
+          wait_cycles(latency + k);
+          #(0.4 * period_ns);
+          pulse_core_reset(4);
+        end
+      join
+      wait_ready(2000);
+      drain(20000);
+      if (reports != reports_before)
+        left++;
+      else
+        lost++;
+      expect_both(0, $sformatf("after rst_core_n %0d cycles into the last member", latency + k));
+      check_registers();
+    end
+    $display("status: the report left before rst_core_n in %0d of %0d trials", left, left + lost);
+    if (left == 0 || lost == 0)
+      fail("rst_core_n did not sweep over the report");
+  endtask
+
+  // rst_csr_n alone leaves the bit as it was
+  task automatic status_both_csr_reset();
+    pass_both_mismatch(100);
+    expect_both(1, "after a retirement with P and Q mismatched");
+    pulse_csr_reset(2);
+    expect_both(1, "after rst_csr_n alone");
+    check_registers();
+    csr_write(REG_STATUS, 32'h20);
+    expect_both(0, "after a write of 1 to bit 5");
+    check_registers();
+  endtask
+`endif
+
   task automatic run_test();
     for (int m = 0; m < 2; m++)
       for (int w = 0; w < 256; w++)
@@ -1262,6 +1712,7 @@
       "csr_resets": test_csr_resets();
       "random_start": test_random_start();
       "random": test_random();
+      "contention": test_contention();
       default: fail($sformatf("no test named %s", test_name));
     endcase
   endtask
