@@ -332,11 +332,13 @@ proc ::spares::run {} {
 
     # Legal places, then fixed ones
     # The sets are legalized with the rest, and a set whose flop has left its square is carried back
-    # and legalized again. Once all are in, the spare cells are fixed, so that no later legalizing moves
-    # them out.
+    # and legalized again, a little further in at each round, since a narrow channel can push it out
+    # by the same amount each time. Once all are in, the spare cells are fixed, so that no later
+    # legalizing moves them out.
     for {set round 0} {$round < 6} {incr round} {
       detailed_placement
       set carried 0
+      set inset [expr {$margin_low * ($round + 1)}]
       foreach {key x y} $sites {
         if {![regexp {^(\d+)_(\d+)$} $key -> column row]} {
           continue
@@ -348,14 +350,14 @@ proc ::spares::run {} {
         set dx 0
         set dy 0
         if {$fx < $low_x} {
-          set dx [expr {$low_x + $margin_low - $fx}]
+          set dx [expr {$low_x + $inset - $fx}]
         } elseif {$fx >= $low_x + $square} {
-          set dx [expr {$low_x + $square - $margin_low - $fx}]
+          set dx [expr {$low_x + $square - $inset - $fx}]
         }
         if {$fy < $low_y} {
-          set dy [expr {$low_y + $margin_low - $fy}]
+          set dy [expr {$low_y + $inset - $fy}]
         } elseif {$fy >= $low_y + $square} {
-          set dy [expr {$low_y + $square - $margin_low - $fy}]
+          set dy [expr {$low_y + $square - $inset - $fy}]
         }
         if {$dx == 0 && $dy == 0} {
           continue
@@ -376,6 +378,7 @@ proc ::spares::run {} {
       }
     }
     if {$carried > 0} {
+      detailed_placement
       puts "spares: WARNING $carried sets stay outside their squares after legalizing"
     }
     foreach inst [$block getInsts] {
