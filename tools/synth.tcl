@@ -1,5 +1,6 @@
 # Synthesis of scrub_engine at the slow corner
-# Environment: PLATFORM_DIR, RTL_FILES, SYNTH_OUT, THREADS, and LANES when the top's default is overridden
+# Environment: PLATFORM_DIR, RTL_FILES, SYNTH_OUT, THREADS, LANES when the top's default is overridden, and
+# SYNTH_DEFINES, the macros that the RTL is read with (SCRUB_B0 for the B0 copy)
 
 source flow/kit.tcl
 set out $::env(SYNTH_OUT)
@@ -30,6 +31,11 @@ set_design_rules -same_polarity
 set rtl_options {}
 if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
   lappend rtl_options -parameter LANES=$::env(LANES)
+}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach name $::env(SYNTH_DEFINES) {
+    lappend rtl_options -define $name=1
+  }
 }
 read_rtl -top scrub_engine {*}$rtl_options {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff constraints/func_flow.sdc
