@@ -1,8 +1,8 @@
 # Scrub engine build: synthesis, floorplan, placement, clock tree, routing and the final views
 
 BUILD ?= build/flow
-THREADS ?= 4
-ROUTE_THREADS ?= 8
+THREADS ?= 6
+ROUTE_THREADS ?= 6
 ECO ?= 1
 LANES ?=
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
