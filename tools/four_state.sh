@@ -1,6 +1,7 @@
 #!/bin/bash
 # Four-state runs of tests/four_state from an all-unknown start, one for each order of the resets, in Poppy.
-# RTL_DIR may point at another copy of the RTL. With NETLIST set, the runs take that netlist instead.
+# RTL_DIR may point at another copy of the RTL, and DEFINES names the macros it is read with (SCRUB_B0 for the
+# B0 copy). With NETLIST set, the runs take that netlist instead.
 set -u
 cd "$(dirname "$0")/.."
 RTL_DIR=${RTL_DIR:-rtl}
@@ -54,6 +55,9 @@ else
     echo tests/four_state/four_state_tb.sv
   } > "$OUT/files.f"
   options=()
+  for name in ${DEFINES:-}; do
+    options+=(-D "$name")
+  done
   unchecked=""
 fi
 
