@@ -86,6 +86,10 @@ $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 	  timeout 600 openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/$*_picture.log 2>&1
 	@test -s $@
 
+# The final layout that the own checks read (B0 names its folder) and where their simulations write
+CHECK_LAYOUT ?= $(BUILD)
+CHECK_OUT ?= build
+
 # Checks of the placed design against the floorplan and scan targets, the Vt share and utilization
 check_env = DESIGN_DB=$(BUILD)/placed.odb FLOORPLAN_DB=$(BUILD)/floorplan.odb
 .PHONY: check-floorplan check-vt check-utilization check-routed equiv four-state four-state-final hold-classes \
@@ -191,8 +195,8 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py
 four-state:
 	$(four_state_run)
 
-four-state-final: $(BUILD)/final.v
-	NETLIST=$(BUILD)/final.v $(four_state_run)
+four-state-final: $(CHECK_LAYOUT)/final.v
+	NETLIST=$(CHECK_LAYOUT)/final.v OUT=$(CHECK_OUT)/four_state_netlist $(four_state_run)
 
 # Hold repair by endpoint class on the routed database, and the flow's hold slacks for the comparison
 # with sign-off's
@@ -204,30 +208,31 @@ hold-classes: $(ROUTED).odb $(ROUTED)_timing.rpt
 
 # Own checks of the routed design: core skew, clock-pin slew and spare cells
 # Each prints its figures without the tool's notes, and a time-out fails it like any other fault.
-own_check = timeout $(2) env DESIGN_DB=$(BUILD)/final.odb $(layout_run) -log $(BUILD)/$(1).log scripts/$(1).tcl > /dev/null; \
-  status=$$?; grep -v -E '^\[(WARNING|INFO) |^read |^generated-by' $(BUILD)/$(1).log; exit $$status
+own_check = timeout $(2) env DESIGN_DB=$(CHECK_LAYOUT)/final.odb $(layout_run) -log $(CHECK_LAYOUT)/$(1).log \
+  scripts/$(1).tcl > /dev/null; status=$$?; \
+  grep -v -E '^\[(WARNING|INFO) |^read |^generated-by' $(CHECK_LAYOUT)/$(1).log; exit $$status
 
-check-skew: $(BUILD)/final.odb
+check-skew: $(CHECK_LAYOUT)/final.odb
 	@$(call own_check,check_skew,1800)
 
-check-clock-slew: $(BUILD)/final.odb
+check-clock-slew: $(CHECK_LAYOUT)/final.odb
 	@$(call own_check,check_clock_slew,1800)
 
-check-spares: $(BUILD)/final.odb
+check-spares: $(CHECK_LAYOUT)/final.odb
 	@$(call own_check,check_spares,600)
 
 # Standard-cell power of the workload's full-load and idle windows on the final layout
-POWER_LAYOUT ?= $(BUILD)
+POWER_LAYOUT ?= $(CHECK_LAYOUT)
 idle-power: $(POWER_LAYOUT)/final.odb $(POWER_LAYOUT)/final.v
-	NETLIST=$(POWER_LAYOUT)/final.v OUT=build/idle_power $(idle_power_run)
-	POWER_DB=$(POWER_LAYOUT)/final.odb POWER_OUT=build/idle_power \
-	  $(layout_run) -log build/idle_power/power.log scripts/idle_power.tcl > /dev/null \
-	  || { tail -5 build/idle_power/power.log; exit 1; }
-	@cat build/idle_power/report.txt
+	NETLIST=$(POWER_LAYOUT)/final.v OUT=$(CHECK_OUT)/idle_power $(idle_power_run)
+	POWER_DB=$(POWER_LAYOUT)/final.odb POWER_OUT=$(CHECK_OUT)/idle_power \
+	  $(layout_run) -log $(CHECK_OUT)/idle_power/power.log scripts/idle_power.tcl > /dev/null \
+	  || { tail -5 $(CHECK_OUT)/idle_power/power.log; exit 1; }
+	@cat $(CHECK_OUT)/idle_power/report.txt
 
 # Scan shift simulation through every chain of the final netlist
-scan-shift: $(BUILD)/final.v
-	THREADS=$(THREADS) $(scan_shift_run) $(BUILD)/final.v build/scan_shift
+scan-shift: $(CHECK_LAYOUT)/final.v
+	THREADS=$(THREADS) $(scan_shift_run) $(CHECK_LAYOUT)/final.v $(CHECK_OUT)/scan_shift
 
 # The README's layout picture, drawn from the final DEF at 0.3 um a pixel
 doc/layout.png: $(BUILD)/final.def flow/picture.tcl
@@ -241,4 +246,5 @@ signoff: finish
 
 # B0 revision and the hand-off views
 include eco/eco.mk
+include eco/b0_layout.mk
 include handoff.mk

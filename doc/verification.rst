@@ -257,6 +257,101 @@ set removed (the squares, the broken chain and the map all failed) and with a sp
 behind a clock gate, and the power check with the idle window replaced by the full one, with the
 activity read at the wrong scope (0 of 469,783 pins annotated) and with a damaged netlist.
 
+B0 revision
+-----------
+
+The B0 testbench is this testbench and model built with the define ``SCRUB_B0``, run on the B0 RTL.
+``make rtl-b0`` applies ``eco/b0_rtl.patch`` to a copy of ``rtl/`` in ``build/b0/rtl``,
+``design_b0.json`` (written by ``scripts/design_json.py --revision b0``) names that copy and the
+define, and ``signoff/scrub_engine_b0.toml`` runs it. The runs keep their A0 names, because the
+sign-off command takes twelve at most. Without the define the model and the testbench behave as for
+A0.
+
+With ``SCRUB_B0`` every lane source acts as the B0 DMA engine and sees ``lane_ready`` one edge late.
+A beat transfers at an edge where ``lane_valid`` is high and ``lane_ready`` was high in the cycle
+before, and a source that waits for ready waits for that delayed copy. The model holds this rule
+(``ready_seen``) and the threshold of two (``READY_THRESHOLD``). At the third edge of a core reset
+the source may still count a beat as sent, which the lane loses with the reset, so beats are refused
+from the fourth edge. A beat that is lost or taken twice shows as a sequence drop in ``LANE_DROPS``
+and as a missing or extra report, which every run compares with the model. Every read of
+``LANE_DROPS`` must also show a zero ``overflow`` field, even where the model has lost track of the
+other counters. The model sets ``STATUS`` bit 5 when a mismatch report with both flags leaves the
+port, and clears it on a write of 1 and on a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - B0 check
+   * - ``workload``
+     - ``lane_gbps`` with the late ready, at least 89.5. Review case S3: bit 5 is cleared, a pass
+       with damage in a data member sets it, and after 2,000 idle cycles a write of 1 to bit 5
+       alone clears it while bit 0 stays set.
+   * - ``registers``
+     - A write of 1 to bits 0 and 5 in each cycle around the report that sets both (below).
+   * - ``errors``
+     - Damage in P alone and in Q alone leaves bit 5 clear, damage in a data member sets it. Then
+       the tenth member and a repeated data member close back to back on one lane, twice. The bank
+       merges them into a count error with both flags, or retires the ten and opens a new entry
+       that a flush reports as incomplete. Bit 5 must stay clear either way.
+   * - ``queue``
+     - The update path's room is the closes taken less two, so the burst drives the close queue to
+       exactly eight entries (two held entries and the six closes that follow them, as the
+       interface document derives in Why eight entries are enough) with no overflow counted.
+       ``lane_ready`` must fall on the second held entry, a spare sector.
+   * - ``resets``
+     - ``rst_core_n`` alone with bit 5 set clears it. Then ``rst_core_n`` at its minimum length in
+       each of 17 cycles around a tenth member's report (from 14 cycles before to 2 after the cycle
+       in which it is offered without a reset). Bit 5 must read 0 after every reset, and the trials
+       must include reports that left before the reset and reports lost with it.
+   * - ``csr_resets``
+     - ``rst_csr_n`` alone with bit 5 set leaves it set. A write of 1 then clears it.
+
+The cycle in which a report sets bit 5 cannot be placed from the ports, since the write crosses a
+synchronizer and the report enters the queue an unseen number of cycles after its last beat. The
+``registers`` run therefore uses bit 0 as the reference, which the same report sets under the same
+rule. Nine members of a damaged stripe-sector open an entry, and the testbench waits for a
+``clk_csr`` edge at least 0.14 ns from every rising edge of ``clk_core``. It starts the write of
+0x21 to ``STATUS`` ten ``clk_csr`` cycles later and the tenth member 44 to 75 core cycles after that
+edge, one trial each. Counted from the edge, the write always lands in the same core cycle and the
+set moves by one cycle per trial. Bit 5 must read as bit 0 in every trial, and from the first trial
+in which bit 0 survives the write, every later trial must survive too. That first trial is the one
+in which set and write meet. If bit 0 itself broke the rule, the two would still agree, so the run
+shows only that bit 5 follows bit 0.
+
+These are the figures of ``signoff run signoff/scrub_engine_b0.toml --only design,bench`` and
+``--only coverage`` on the B0 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - Runs
+     - 12 of 12 pass
+   * - ``lane_gbps``
+     - 89.64 (4,992 beats in 4,992 cycles on each lane)
+   * - Coverage
+     - 100% of lines (875 of 875), 99.7% of branches (332 of 333, the same branch as in A0)
+   * - Write and set in one cycle
+     - bit 0 and bit 5 first survive with the tenth member 61 cycles after the edge
+   * - Core reset over the report
+     - report offered 27 cycles after the tenth member's first beat, and left before the reset
+       in 7 of 17 trials
+   * - Tenth and repeated member
+     - merged into a count error in both tries, so the silent retirement was not seen
+
+On the A0 RTL every run of the B0 testbench failed, mostly on ``STATUS`` reading 0x01 where 0x21 was
+expected and on sequence drops from beats lost or taken twice. We also ran it on copies of the A0
+RTL with our own B0 lane and bit 5, each with one fault. Threshold three with the late qualifier
+failed ``queue`` (one overflow on each lane, ``lane_ready`` still high with two entries held). A
+write that wins over a set in the same cycle, and a set one cycle after bit 0's, failed
+``registers``. A bit 5 without the core reset failed ``resets``, and one set by P or Q alone, or
+by a count error with both flags, failed ``errors``. A set that overrides the reset in its first
+cycle passed, because the reset lasts several cycles and clears the bit in the next one.
+
 Limits
 ------
 

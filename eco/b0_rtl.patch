@@ -33,12 +33,12 @@ B0 revision of the RTL under SCRUB_B0; apply with patch -p1 at the repository ro
  end
  
 +`ifdef SCRUB_B0
-+// P and Q mismatch, sticky
++// P and Q mismatch, sticky, on the free clock like the spare flop that holds it in the B0 layout
 +reg status_pq;
 +wire status_pq_set = status_set[0] & last_report[1] & last_report[0];
 +wire status_pq_clear = write_strobe & (sample_word == WORD_STATUS) & sample_data[5];
 +
-+always @(posedge clk) begin
++always @(posedge clk_free) begin
 +    if (rst)
 +        status_pq <= 1'b0;
 +    else

@@ -21,27 +21,43 @@ step() {
     fi
 }
 
+# REVISION=b0 signs off the B0 layout under its own configuration, with the same own checks on it
+revision=${REVISION:-a0}
+case $revision in
+    a0) name=scrub_engine; layout=build/flow; out=build ;;
+    b0) name=scrub_engine_b0; layout=build/b0; out=build/b0/checks ;;
+    *) echo "signoff: unknown revision $revision"; exit 2 ;;
+esac
+checks=(CHECK_LAYOUT=$layout CHECK_OUT=$out)
+
 signoff_command() {
     # SIGNOFF_ARGS may add --record, to renew runs/signoff.csv from this run
-    signoff run signoff/scrub_engine.toml -j "${SIGNOFF_JOBS:-4}" ${SIGNOFF_ARGS:-} --out build/signoff/scrub_engine \
-        | tee build/signoff_run.log
-    [ "${PIPESTATUS[0]}" -eq 0 ] && tail -1 build/signoff_run.log | grep -q "^SIGNOFF PASS"
+    signoff run signoff/$name.toml -j "${SIGNOFF_JOBS:-4}" ${SIGNOFF_ARGS:-} --out build/signoff/$name \
+        | tee build/signoff_run_$revision.log
+    [ "${PIPESTATUS[0]}" -eq 0 ] && tail -1 build/signoff_run_$revision.log | grep -q "^SIGNOFF PASS"
 }
 
-mkdir -p build
+mkdir -p build "$out"
 step signoff signoff_command
-step scan-shift make scan-shift
-step four-state make four-state
-step four-state-final make four-state-final
-step skew make check-skew
-step clock-slew make check-clock-slew
-step spares make check-spares
-step utilization make check-utilization
-step vt-share make check-vt VT_DB=build/flow/final.odb
-step idle-power make idle-power
-step floorplan make check-floorplan
-step routed make check-routed
-step equivalence make equiv
+step scan-shift make scan-shift "${checks[@]}"
+step four-state-final make four-state-final "${checks[@]}"
+step skew make check-skew "${checks[@]}"
+step clock-slew make check-clock-slew "${checks[@]}"
+step spares make check-spares "${checks[@]}"
+step vt-share make check-vt VT_DB=$layout/final.odb
+step idle-power make idle-power "${checks[@]}"
+if [ "$revision" = a0 ]; then
+    step four-state make four-state
+    step utilization make check-utilization
+    step floorplan make check-floorplan
+    step routed make check-routed
+    step equivalence make equiv
+else
+    step four-state make four-state RTL_DIR=build/b0/rtl DEFINES=SCRUB_B0 OUT=build/b0/checks/four_state
+    step rtl-copy make check-rtl-b0
+    step equivalence make equiv-b0
+    step base-layers make compare-base-layers
+fi
 
 [ ${#failures[@]} -gt 0 ] && echo "failed: ${failures[*]}"
 echo "signoff: $passed passed, $failed failed"

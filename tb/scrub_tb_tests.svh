@@ -852,7 +852,7 @@
         if (!stopped[l] && lane_ready[l] !== 1'b1) begin
           stopped[l] = 1;
 `ifdef SCRUB_B0
-          // threshold 2: the second held entry, a spare sector, drops lane_ready
+          // with threshold two the second held entry, a spare sector, drops lane_ready
           if (!last_spare[l])
             fail($sformatf("lane %0d kept lane_ready with two entries held, a close and a spare sector", l));
 `else
