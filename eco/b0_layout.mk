@@ -50,6 +50,14 @@ equiv-b0: $(B0_BUILD)/synth/scrub_engine.v $(B0_BUILD)/final.v
 compare-base-layers: $(BUILD)/final.gds $(B0_BUILD)/final.gds
 	$${PYTHON_EXE:-python3} scripts/compare_base_layers.py $(BUILD)/final.gds $(B0_BUILD)/final.gds
 
+# The sign-off command's function checks and planted faults on the B0 copy, as for A0
+.PHONY: signoff-function-b0 signoff-faults-b0
+signoff-function-b0: $(B0_RTL)/.applied
+	signoff run signoff/scrub_engine_b0.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_b0
+
+signoff-faults-b0: $(B0_RTL)/.applied
+	signoff run signoff/scrub_engine_b0.toml --only faults -j $(THREADS) --out build/signoff/faults_b0
+
 # Whole sign-off of B0 and the own checks of its layout
 signoff-b0: $(B0_BUILD)/final.gds synth-b0
 	REVISION=b0 bash scripts/signoff.sh

@@ -31,6 +31,9 @@ step utilization make check-utilization
 step routed make check-routed
 step equivalence make equiv
 step four-state make four-state
+step b0-rtl make check-rtl-b0
+step b0-function make signoff-function-b0
+step b0-faults make signoff-faults-b0
 
 [ ${#failures[@]} -gt 0 ] && echo "failed: ${failures[*]}"
 echo "ci: $passed passed, $failed failed"

@@ -92,3 +92,68 @@ scheme = "qualified"
 from = ["u_csr.u_port.write_pin", "u_csr.u_port.word_pin", "u_csr.u_port.data_pin"]
 to = ["u_csr.sample_write", "u_csr.sample_word", "u_csr.sample_data", "scan_out"]
 reason = "request fields held by the master while csr_req is high; sampled after the synchronized request"
+
+[[fault]]
+patch = "tests/faults_b0/ack_reset_guard.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults_b0/b0_qualifier.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults_b0/b0_status_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults_b0/b0_status_p_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults_b0/b0_threshold.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults_b0/bank_merge_count.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults_b0/context_busy_rule.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults_b0/control_step_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults_b0/crossbar_pointer.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults_b0/drop_saturation.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults_b0/hash_address_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults_b0/map_invalidate.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults_b0/q_coefficient.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults_b0/report_full_flag.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults_b0/status_clear_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults_b0/walk_compare.patch"
+fails = "bench"
+
