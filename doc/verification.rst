@@ -189,14 +189,27 @@ Four-state simulation
 
 ``tests/four_state/four_state_tb.sv`` starts the engine with every register and memory word
 unknown and applies the resets in three orders (core first, register port first, both together).
-From the fifth core edge after ``rst_core_n`` asserts, ``lane_ready`` and ``rpt_valid`` must be
-known at every edge, and from the third ``clk_csr`` edge after ``rst_csr_n`` asserts so must
-``csr_ack``. ``rpt_data`` and ``csr_rdata`` must be known while their valid is high, and
-``scan_out`` always. After both resets it reads ``ID``, writes one map word, sends one sector and
-flushes, and expects one report. ``make four-state`` runs the three orders with the four-state
-simulator (see ``tools/``) and exits with 1 on any failure. On a copy
-of the RTL whose ``lane_ready`` register had lost its reset, every order failed with
-``lane_ready`` unknown after the reset.
+From the fifth core edge after ``rst_core_n`` asserts, ``lane_ready`` must be known at every edge,
+``rpt_valid`` from the sixth, and from the third ``clk_csr`` edge after ``rst_csr_n`` asserts so
+must ``csr_ack``. ``rpt_data`` and ``csr_rdata`` must be known while their valid is high, and
+``scan_out`` always on the RTL. After both resets it reads ``ID``, writes one map word, sends one
+sector and flushes, and expects one report. ``make four-state`` runs the three orders on the RTL
+with the four-state simulator (see ``tools/``), and ``make four-state-final`` runs them on the
+final netlist with the kit's cell models. Either exits with 1 on any failure. On a netlist
+``scan_out`` is not checked, because each chain ends on a register that no reset clears.
+
+``rpt_valid`` is checked one edge later than ``lane_ready`` because the report register sits
+behind the shared clock gate. The reset reaches the gate's enable register at the fourth edge, the
+gate opens, and the reset acts on the report register at the fifth (interface document, Resets).
+The RTL run had passed a check at the fifth edge only because the simulator takes the gate's change
+from 0 to unknown as an edge.
+
+The netlist run first failed in the core order on a design fault. The register port's request
+flop, cleared only by ``rst_csr_n``, kept its power-up value while the core left reset first, and
+the core performed an access that no master had made (``u_csr.access``, then ``clear_pulse``, then
+``lane_ready`` unknown). The core reset now also drops that request. On a copy of the RTL whose
+``lane_ready`` register had lost its reset, every order failed with ``lane_ready`` unknown after
+the reset, and on a netlist with one reset synchronizer's reset pin tied low every order failed.
 
 Scan shift simulation
 ---------------------
@@ -355,8 +368,8 @@ cycle passed, because the reset lasts several cycles and clears the bit in the n
 Limits
 ------
 
-The testbench drives the A0 DMA engine only. The B0 engine, which decides on the ready of the
-cycle before, belongs to the B0 testbench. A register write in the same cycle as a counter counts,
+Built without ``SCRUB_B0`` the testbench drives the A0 DMA engine, and with it the B0 engine, which
+decides on the ready of the cycle before (see `B0 revision`_). A register write in the same cycle as a counter counts,
 and a write to ``COMMAND`` in the first cycles of initialization, are not driven, because their
 cycle cannot be placed from the ports. The ``overflow`` counter cannot count with an A0 source, so
 the testbench checks that it stays at zero.
