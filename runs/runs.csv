@@ -9,3 +9,5 @@ r07,2026-12-24,0d5926f,whole sign-off (stopped),,,,,,,"on r06's layout; 22 check
 r08,2026-12-24,27e33d7,detailed route and GDS,9.9,0,5.2,0,0,70188,"placed +22.2 ps; own checks pass: skew 30.0 ps, clock slew 53.8 ps, spares 110 of 110 squares, scan shift 16 chains, idle 3.3%"
 r09,2026-12-24,8be8c9c,whole sign-off from a clean checkout,15.8,0,3.8,0,0,70188,"slack from sign-off at SS; CI 10 passed; make signoff 11 of 12 (ir 3.23% VDD, 4.70% VSS failed; mutants and equiv tool rows); 124,201 cells"
 r10,2026-12-24,57df6ae,detailed route and sign-off subset,6.2,0,0.4,0,0,70188,"flow's extraction; wider M8 and M9 straps; ir 1.19% VDD, 2.47% VSS; slack (+12.5 ps setup, +0.7 ps hold at sign-off), electrical, routing, grid, drc, clocks pass; router on six threads, eight in CI gave the same"
+r11,2026-12-24,6f533d6,detailed route and sign-off slack,6.2,0,0.4,0,0,70188,"r10's layout rebuilt; sign-off +12.5 ps setup, +0.7 ps hold; flow's hold 0.36 ps above sign-off's on average (sd 0.57, at most 5.0); 22,479 delay cells, three quarters on scan paths"
+r12,2026-12-24,05cf47b,ECO after detailed route and sign-off slack,0.0,0,10.0,0,0,70188,"chains grouped by clock net, repair of missed ends only, hold ECO to 10 ps; 108,973 cells, 7,586 delay cells; sign-off +0.2 ps setup, +6.4 ps hold; skew 47.1 ps SS"
