@@ -19,6 +19,46 @@ puts [format "eco: routed setup WNS %.1f ps, hold WNS %.1f ps" $setup_wns $hold_
 # Edits
 # Setup repair only sizes here, so that the routes of the late paths stay; hold gets buffers and delay cells.
 global_route -start_incremental
+
+# East strip of the core
+# The spare sets stand in 25 um squares laid from the core's lower-left corner, and the core is 0.73 um
+# wider than fifteen of them. No set fits in that strip, so no cell may stand there either: repair
+# cells that earlier stages legalized into it move out, and a blockage keeps the new ones away.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set square [expr {round(25.0 * $dbu)}]
+set strip_x [expr {[$core xMin] + ([$core dx] / $square) * $square}]
+if {$strip_x < [$core xMax]} {
+  # The row-end cells stand in the strip already, so each row's blockage stops at its row-end cell.
+  set row_end {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] <= $strip_x} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {[$inst isFixed]} {
+      set y [$box yMin]
+      if {![dict exists $row_end $y] || [$box xMin] < [dict get $row_end $y]} {
+        dict set row_end $y [$box xMin]
+      }
+    } elseif {[$master getType] eq "CORE" && ([$box xMin] + [$box xMax]) / 2 >= $strip_x} {
+      $inst setLocation [expr {$strip_x - [$master getWidth]}] [$box yMin]
+      puts "eco: [$inst getName] moved out of the east strip"
+    }
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set end [$box xMax]
+    if {[dict exists $row_end [$box yMin]]} {
+      set end [expr {min($end, [dict get $row_end [$box yMin]])}]
+    }
+    if {$end > $strip_x} {
+      odb::dbBlockage_create $block $strip_x [$box yMin] $end [$box yMax]
+    }
+  }
+}
 if {$setup_wns < 0} {
   repair_timing -setup -sequence size
 }
@@ -31,6 +71,9 @@ set hold_margin 10
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+puts [format "eco: setup WNS %.2f ps, hold WNS %.2f ps before rerouting" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -39,6 +82,7 @@ global_route -end_incremental
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
 set_thread_count $::env(THREADS)
+
 set drc_file [open $build/eco_drc.rpt]
 puts "route: [regexp -all {violation type} [read $drc_file]] violations left by the router after the ECO"
 close $drc_file

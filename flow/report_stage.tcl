@@ -77,9 +77,9 @@ foreach scene {shift_slow shift_fast} {
   puts $report [format "%-10s %10.1f %8d  %s" $scene [sta::time_sta_ui $worst_slack] [llength $failing] $worst_pin]
 }
 puts $report ""
-puts $report "All modes and corners: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+puts $report "All modes and corners: setup WNS [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
   TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
-puts $report "All modes and corners: hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps,\
+puts $report "All modes and corners: hold WNS [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps,\
   TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]] ps"
 puts $report ""
 

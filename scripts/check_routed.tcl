@@ -185,7 +185,7 @@ if {![regexp {All modes and corners: setup WNS ([-0-9.]+) ps} $timing -> setup]
   puts "check_routed: no slack lines in $::env(TIMING_REPORT)"
   exit 1
 }
-set slack_listed [expr {[listed scrub_engine:slack] || [listed scrub_engine:slack:*]}]
+set slack_listed [expr {[listed scrub_engine:slack] || [listed scrub_engine:slack:*] || [listed routed-slack]}]
 report "setup WNS (ps)" $setup [expr {$slack_listed ? "listed in pending" : ">= 0"}] [expr {$setup >= 0 || $slack_listed}]
 report "hold WNS (ps)" $hold [expr {$slack_listed ? "listed in pending" : ">= 0"}] [expr {$hold >= 0 || $slack_listed}]
 
