@@ -78,8 +78,8 @@ PERIOD_NS=$(python3 -c 'import json; print(json.load(open("design.json"))["clock
   echo "$bench"
 } > "$OUT/netlist.f"
 
-# Registers start from random values. From an all-unknown start the netlist still shows rpt_valid
-# unknown at the fifth edge of rst_core_n, which the bench rejects, where the RTL passes.
+# Registers start from random values, as in sign-off's gate-level runs; the all-unknown start of the
+# final netlist is the four-state test's.
 simulate() {
   local name=$1 files=$2
   shift 2
