@@ -225,7 +225,9 @@ module scrub_engine_tb;
           if (lane_ready[l] !== 1'b0)
             fail($sformatf("lane_ready[%0d] is %b at edge %0d of rst_core_n", l, lane_ready[l],
                            core_reset_edges));
-      if (core_reset_edges >= 5 && rpt_valid !== 1'b0)
+      // The sample at an edge sees the value before it: the reset acts on the report register at the
+      // fifth edge, behind the shared gate, so the first sample that must see it low is the sixth.
+      if (core_reset_edges >= 6 && rpt_valid !== 1'b0)
         fail($sformatf("rpt_valid is %b at edge %0d of rst_core_n", rpt_valid, core_reset_edges));
     end else if (core_initializing) begin
       core_release_edges++;
