@@ -54,18 +54,26 @@ if grep -q "specify" "$OUT"/cells/*.v; then
   fail "a specify block is left in the cell models"
 fi
 
-# File lists: the bench of design.json around the RTL or the netlist, at the first clock's period
+# File lists: the bench of the design description (DESIGN_JSON, design.json by default, design_b0.json
+# for B0) around its RTL or the netlist, with its defines, at the first clock's period
+DESIGN_JSON=${DESIGN_JSON:-design.json}
+export DESIGN_JSON
 bench=$(python3 -c '
-import json
-bench = json.load(open("design.json"))["bench"]
+import json, os
+design = json.load(open(os.environ["DESIGN_JSON"]))
+bench = design["bench"]
+defines = (design.get("defines") or []) + (bench.get("defines") or [])
+print("\n".join(["+define+" + name for name in dict.fromkeys(defines)]))
 print("\n".join(["+incdir+" + folder for folder in bench["inc"]] + bench["files"]))') \
-  || fail "cannot read the bench from design.json"
-PERIOD_NS=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
-  || fail "cannot read the clock period from design.json"
+  || fail "cannot read the bench from $DESIGN_JSON"
+rtl=$(python3 -c 'import json, os; print("\n".join(json.load(open(os.environ["DESIGN_JSON"]))["files"]))') \
+  || fail "cannot read the RTL files from $DESIGN_JSON"
+PERIOD_NS=$(python3 -c 'import json, os; print(json.load(open(os.environ["DESIGN_JSON"]))["clocks"][0]["period_ns"])') \
+  || fail "cannot read the clock period from $DESIGN_JSON"
 {
   ls tb/models/fakeram*.v
   echo "-v $OUT/cells/cells_R.v"
-  ls rtl/*.v
+  echo "$rtl"
   echo "$bench"
 } > "$OUT/rtl.f"
 {
