@@ -9,7 +9,7 @@ $(if $(filter $(abspath $(BUILD)),$(abspath $(B0_BUILD))),$(error B0_BUILD must 
 
 .PHONY: b0-layout
 
-b0-layout: $(B0_BUILD)/final.odb $(B0_BUILD)/final.gds $(B0_BUILD)/final.spef
+b0-layout: $(B0_BUILD)/final.odb $(B0_BUILD)/final.gds $(B0_BUILD)/final.spef $(B0_BUILD)/scan_chains.csv
 
 $(B0_BUILD)/final.hash: $(A0_DB) FORCE
 	$(call hash_inputs,$< $(LAYOUT_COMMON) flow/eco_b0.tcl flow/spares.tcl,ROUTE_THREADS=$(ROUTE_THREADS) $(layout_version))
@@ -21,6 +21,10 @@ $(B0_BUILD)/final.odb: $(B0_BUILD)/final.hash
 	@grep -h -E "^eco: (change|.*violations|.*rerouted)|^eco: +[0-9]+ gates" $(B0_BUILD)/eco_b0.log
 
 $(B0_BUILD)/final.def $(B0_BUILD)/final.v $(B0_BUILD)/final.spef $(B0_BUILD)/spare_cells.csv: $(B0_BUILD)/final.odb
+
+# The chains are A0's: the ECO takes a spare flop's data input and leaves its scan connections
+$(B0_BUILD)/scan_chains.csv: $(B0_BUILD)/final.odb
+	cp $(dir $(A0_DB))scan_chains.csv $@
 
 # GDS by the A0 step, from the B0 DEF
 $(B0_BUILD)/final.gds: $(B0_BUILD)/final.odb flow/stream_gds.py
@@ -59,7 +63,7 @@ signoff-faults-b0: $(B0_RTL)/.applied
 	signoff run signoff/scrub_engine_b0.toml --only faults -j $(THREADS) --out build/signoff/faults_b0
 
 # Whole sign-off of B0 and the own checks of its layout
-signoff-b0: $(B0_BUILD)/final.gds synth-b0
+signoff-b0: b0-layout synth-b0
 	REVISION=b0 bash scripts/signoff.sh
 
 .DEFAULT_GOAL := $(b0_layout_default_goal)

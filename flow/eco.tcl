@@ -29,6 +29,7 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set square [expr {round(25.0 * $dbu)}]
 set strip_x [expr {[$core xMin] + ([$core dx] / $square) * $square}]
+set strip_blockages {}
 if {$strip_x < [$core xMax]} {
   # The row-end cells stand in the strip already, so each row's blockage stops at its row-end cell.
   set row_end {}
@@ -55,7 +56,7 @@ if {$strip_x < [$core xMax]} {
       set end [expr {min($end, [dict get $row_end [$box yMin]])}]
     }
     if {$end > $strip_x} {
-      odb::dbBlockage_create $block $strip_x [$box yMin] $end [$box yMax]
+      lappend strip_blockages [odb::dbBlockage_create $block $strip_x [$box yMin] $end [$box yMax]]
     }
   }
 }
@@ -86,6 +87,11 @@ set_thread_count $::env(THREADS)
 set drc_file [open $build/eco_drc.rpt]
 puts "route: [regexp -all {violation type} [read $drc_file]] violations left by the router after the ECO"
 close $drc_file
+
+# The blockages served this stage's placement only; left in, they would reach the GDS as shapes
+foreach blockage $strip_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 write_db $build/eco.odb
 write_def $build/eco.def

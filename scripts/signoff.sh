@@ -24,15 +24,15 @@ step() {
 # REVISION=b0 signs off the B0 layout under its own configuration, with the same own checks on it
 revision=${REVISION:-a0}
 case $revision in
-    a0) name=scrub_engine; layout=build/flow; out=build ;;
-    b0) name=scrub_engine_b0; layout=build/b0; out=build/b0/checks ;;
+    a0) config=scrub_engine; layout=build/flow; out=build ;;
+    b0) config=scrub_engine_b0; layout=build/b0; out=build/b0/checks ;;
     *) echo "signoff: unknown revision $revision"; exit 2 ;;
 esac
 checks=(CHECK_LAYOUT=$layout CHECK_OUT=$out)
 
 signoff_command() {
     # SIGNOFF_ARGS may add --record, to renew runs/signoff.csv from this run
-    signoff run signoff/$name.toml -j "${SIGNOFF_JOBS:-4}" ${SIGNOFF_ARGS:-} --out build/signoff/$name \
+    signoff run signoff/$config.toml -j "${SIGNOFF_JOBS:-4}" ${SIGNOFF_ARGS:-} --out build/signoff/$config \
         | tee build/signoff_run_$revision.log
     [ "${PIPESTATUS[0]}" -eq 0 ] && tail -1 build/signoff_run_$revision.log | grep -q "^SIGNOFF PASS"
 }
@@ -45,7 +45,7 @@ step skew make check-skew "${checks[@]}"
 step clock-slew make check-clock-slew "${checks[@]}"
 step spares make check-spares "${checks[@]}"
 step vt-share make check-vt VT_DB=$layout/final.odb
-step idle-power make idle-power "${checks[@]}"
+step idle-power make idle-power "${checks[@]}" DESIGN_JSON=$([ "$revision" = a0 ] && echo design.json || echo design_b0.json)
 if [ "$revision" = a0 ]; then
     step four-state make four-state
     step utilization make check-utilization
