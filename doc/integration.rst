@@ -252,7 +252,7 @@ The drops of the two levels add, so the static drop of the specification is shar
      - Measured
    * - Block, bump to cell
      - 3% of 0.63 V (18.9 mV)
-     - FIGURE r13 VDD, FIGURE r13 VSS (r13, arrays at their estimated power)
+     - 1.19% VDD, 2.36% VSS (r13, arrays at their estimated power)
    * - Chip, supply to bump
      - the chip's own budget, on top of the block's
      - not part of this block

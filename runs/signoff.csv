@@ -5,16 +5,16 @@ scrub_engine,bench_full_to_ns,5226.8
 scrub_engine,bench_idle_from_ns,5507.4
 scrub_engine,bench_idle_to_ns,8363.4
 scrub_engine,bench_lane_gbps,89.64
-scrub_engine,cell_area_um2,19254.9
+scrub_engine,cell_area_um2,18336.9
 scrub_engine,core_area_um2,67767
 scrub_engine,die_area_um2,70188
 scrub_engine,excepted_endpoints,322
 scrub_engine,exceptions,15
-scrub_engine,hold_slack_ns,0.003827
+scrub_engine,hold_slack_ns,0.006415
 scrub_engine,max_delays_ns,18.214
 scrub_engine,period_ns,0.714
-scrub_engine,power_mw,102.894
-scrub_engine,setup_slack_ns,0.015847
-scrub_engine,synth_cells,84224
-scrub_engine,timed_endpoints,113086
-scrub_engine,wire_length_um,1.01478e+06
+scrub_engine,power_mw,103.329
+scrub_engine,setup_slack_ns,0.000155
+scrub_engine,synth_cells,84407
+scrub_engine,timed_endpoints,113088
+scrub_engine,wire_length_um,1.03337e+06
