@@ -29,6 +29,6 @@ setup +0.3 ps at SS, hold +6.4 ps at FF), corners, bench (16 of 16), coverage, m
 Not reached in this run: drc, clocks, sdc, exceptions, constrained, gatesim, goals, faults and the
 own checks of the B0 layout. Earlier, on the same layout built in the working tree: the B0
 faults check caught 16 of 16 planted faults (1,082 s), the equivalence tool proved the B0 final
-netlist equal to the B0 RTL through its synthesis, the base-layer comparison found the 15 layers below
-M1 of the two GDS files equal (a run on the final files of this commit, whose B0 DEF has the same
-checksum as r14's, is given in the README), scan shift passed on 16 chains, and idle power was 5.60% of full load with the B0 bench.
+netlist equal to the B0 RTL through its synthesis, the base-layer comparison (``make compare-base-layers``) found
+the 15 layers below M1 of the two GDS files equal, on GDS files streamed from DEFs with the same
+checksums as r13's A0 and r14's B0, scan shift passed on 16 chains, and idle power was 5.60% of full load with the B0 bench.
