@@ -24,9 +24,9 @@ Checks of the B0 configuration that had passed: lock, size, structure, design, p
 of 6), frozen (7 of 7: ports, clock tree, placement, base layers, pins, pin order, outline against
 A0's final DEF), grid, lvs, rtl (6 of 6), crossings, power, electrical, parasitics, slack (45 of 45:
 setup +0.3 ps at SS, hold +6.4 ps at FF), corners, bench (16 of 16), coverage, macros, ir (1.19% VDD,
-2.36% VSS) and routing. Mutants was OPEN on the same Verilator error as A0 (``tool:`` row).
+2.36% VSS), routing and gatesim (24 of 24, on the B0 synthesis and final netlists). Mutants was OPEN on the same Verilator error as A0 (``tool:`` row).
 
-Not reached in this run: drc, clocks, sdc, exceptions, constrained, gatesim, goals, faults and the
+Not reached in this run: drc, clocks, sdc, exceptions, constrained, goals, faults and the
 own checks of the B0 layout. Earlier, on the same layout built in the working tree: the B0
 faults check caught 16 of 16 planted faults (1,082 s), the equivalence tool proved the B0 final
 netlist equal to the B0 RTL through its synthesis, the base-layer comparison (``make compare-base-layers``) found

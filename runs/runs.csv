@@ -12,4 +12,4 @@ r10,2026-12-24,57df6ae,detailed route and sign-off subset,6.2,0,0.4,0,0,70188,"f
 r11,2026-12-24,6f533d6,detailed route and sign-off slack,6.2,0,0.4,0,0,70188,"r10's layout rebuilt; sign-off +12.5 ps setup, +0.7 ps hold; flow's hold 0.36 ps above sign-off's on average (sd 0.57, at most 5.0); 22,479 delay cells, three quarters on scan paths"
 r12,2026-12-24,05cf47b,ECO after detailed route and sign-off slack,0.0,0,10.0,0,0,70188,"chains grouped by clock net, repair of missed ends only, hold ECO to 10 ps; 108,973 cells, 7,586 delay cells; sign-off +0.2 ps setup, +6.4 ps hold; skew 47.1 ps SS"
 r13,2026-12-25,7b0cd4b,whole sign-off of A0 from a clean checkout,0.2,0,6.4,0,0,70188,"sign-off figures; SIGNOFF OPEN, 28 passed, open mutants (tool row); own checks all pass (skew 47.1 ps, slew 55.75 ps, spares 3.04% in 111 of 111 squares, SLVT 5.10%, idle 5.60%); 108,973 cells"
-r14,2026-12-25,7b0cd4b,whole sign-off of B0 from a clean checkout (not finished),0.3,0,6.4,0,0,70188,"ECO of 3 changes (1, 2 and 10 gates); 22 checks passed before the session ended, frozen 7 of 7, equiv 6 of 6, slack 45 of 45; drc, clocks, gatesim, faults and own checks not reached in this run"
+r14,2026-12-25,7b0cd4b,whole sign-off of B0 from a clean checkout (not finished),0.3,0,6.4,0,0,70188,"ECO of 3 changes (1, 2 and 10 gates); 23 checks passed before the session ended, frozen 7 of 7, equiv 6 of 6, slack 45 of 45, gatesim 24 of 24; drc, clocks, faults and own checks not reached in this run"
