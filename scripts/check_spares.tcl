@@ -26,6 +26,23 @@ proc square_of {inst} {
   return "[expr {($x - [$::core xMin]) / $::square}]_[expr {($y - [$::core yMin]) / $::square}]"
 }
 
+# A spare cell that an ECO has connected: a gate's output on a net, a flop's D off the tie net
+proc spare_taken {inst key role} {
+  if {$role eq "tielo"} {
+    return 0
+  }
+  if {$role eq "flop"} {
+    set data [$inst findITerm D]
+    return [expr {$data eq "NULL" || [$data getNet] eq "NULL" || [plain_name [$data getNet]] ne "spare_${key}_low"}]
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Input pins and output ports that a net reaches through buffers and inverters
 proc loads_behind_buffers {net} {
   set loads [$net getBTerms]
@@ -127,6 +144,9 @@ if {[catch {
   set logic_squares {}
   set spare_area 0.0
   set spare_cells 0
+  set taken_cells 0
+  set taken_area 0.0
+  set flop_taken {}
   set set_flops {}
   set set_gates {}
   set bad_names {}
@@ -143,12 +163,23 @@ if {[catch {
       dict incr logic_squares [square_of $inst]
       continue
     }
-    set spare_area [expr {$spare_area + $area}]
     incr spare_cells
     if {![regexp {^spare_(.+)_(flop|tielo|[a-z][a-z0-9]*_\d+_\d+)$} $name -> key role]} {
       lappend bad_names $name
       continue
     }
+    # A cell that an ECO took is no spare any more: a gate whose output drives a net, or a flop whose
+    # D is no longer on its set's tie net. Only the cells left count to the area and to their set.
+    if {[spare_taken $inst $key $role]} {
+      incr taken_cells
+      set taken_area [expr {$taken_area + $area}]
+      set logic_area [expr {$logic_area + $area}]
+      if {$role eq "flop"} {
+        dict set flop_taken $key 1
+      }
+      continue
+    }
+    set spare_area [expr {$spare_area + $area}]
     dict lappend set_flops $key
     dict incr set_gates $key 0
     if {$role eq "flop"} {
@@ -200,6 +231,10 @@ if {[catch {
   set set_faults {}
   set covered {}
   dict for {key flops} $set_flops {
+    # a set whose flop an ECO took is used, neither a fault nor a set that covers its square
+    if {[dict exists $flop_taken $key]} {
+      continue
+    }
     set gates [dict get $set_gates $key]
     set faults {}
     if {[llength $flops] != 1} {
@@ -236,9 +271,11 @@ if {[catch {
 
   # Status register's spare set
   # The B0 status bit must clear with the lanes and banks idle, so its flop hangs on the free clock.
+  # In B0 the ECO has taken it for STATUS bit 5, and it must still be there.
   set status_gate missing
-  if {[dict exists $set_flops status] && [llength [dict get $set_flops status]] == 1} {
-    set status_gate [gate_above [[[dict get $set_flops status] findITerm CLK] getNet]]
+  set status_flop [$block findInst spare_status_flop]
+  if {$status_flop ne "NULL" && [[$status_flop findITerm CLK] getNet] ne "NULL"} {
+    set status_gate [gate_above [[$status_flop findITerm CLK] getNet]]
   }
 
   # Spare-cell map against the design
@@ -297,7 +334,8 @@ foreach key [lsort -dictionary [dict keys $logic_squares]] {
     lappend empty $key
   }
 }
-puts [format "spare cells          %8d in %d sets" $spare_cells [dict size $set_flops]]
+puts [format "spare cells          %8d in %d sets, %d of them taken by an ECO (%.1f um2)" $spare_cells \
+  [dict size $set_flops] $taken_cells $taken_area]
 puts [format "spare area           %10.1f um2 of %.1f um2 of cells, %.2f %% (at least %.1f %%)" \
   $spare_area [expr {$logic_area + $spare_area}] $share $share_limit]
 puts [format "squares of logic     %8d of %.0f um, %d hold a passing set" [dict size $logic_squares] $square_um \
