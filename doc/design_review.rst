@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan,
 and a second review of the plan followed. Each fault they showed is listed here once, with the
 failing case, its severity, the fix in the specification and the test or run that covers it. The
-last group holds faults that we found while writing the specification.
+last group holds faults found while the specification was written.
 
 Severity is serious (a wrong result, a lost sector or a missed target), moderate (a target or
 check at risk) or minor.

@@ -3,8 +3,8 @@ Scrub engine specification
 
 The scrub engine checks a declustered 48-drive RAID array while it is read. A permutation map
 scatters ten-member stripes (eight data members, P and Q) over the drives, and the drives' reads come
-back on the lanes in drive order. We fold every 512-byte sector to a 128-bit signature, scale it by
-its member's P and Q coefficients, and accumulate the products per stripe-sector in 2,048 open
+back on the lanes in drive order. The engine folds every 512-byte sector to a 128-bit signature, scales it by
+its member's P and Q coefficients, and accumulates the products per stripe-sector in 2,048 open
 entries spread over eight banks. When an entry has all ten members, both sums must be zero. The
 ports, registers and their cycle-level behaviour are in the interface document; this document
 describes how the block is built.
@@ -146,7 +146,7 @@ through a skid buffer, so ``rpt_ready`` only enters a register. Each report that
 passes its ``{kind, p, q}`` to the register ``LAST_REPORT`` beside ``STATUS``, and ``STATUS`` is set
 from that register. B0 adds its sticky bit there.
 
-We build B0 from the frozen A0 RTL and one patch, ``eco/b0_rtl.patch``, whose changes all sit under
+B0 is built from the frozen A0 RTL and one patch, ``eco/b0_rtl.patch``, whose changes all sit under
 ```ifdef SCRUB_B0``. ``make rtl-b0`` applies it to a copy of ``rtl/`` in ``build/b0/rtl``, and B0 is
 that copy built with ``SCRUB_B0`` defined. Without the define the copy is the A0 RTL, which
 ``make check-rtl-b0`` confirms by comparing both after preprocessing. The patch lowers the lane's
@@ -235,7 +235,7 @@ Memories
      - Stripe map
 
 Macro area is 26,685 um2. The kit gives one typical view, with the read data 218 ps after the clock
-and 50 ps setup and hold, which we time with a 10% derate. Figures that rest on it are estimates.
+and 50 ps setup and hold, which are timed with a 10% derate. Figures that rest on it are estimates.
 The kit's simulation model ORs a write into the old word, so the testbench uses its own model with
 the same ports.
 

@@ -357,8 +357,8 @@ These are the figures of ``signoff run signoff/scrub_engine_b0.toml --only desig
      - merged into a count error in both tries, so the silent retirement was not seen
 
 On the A0 RTL every run of the B0 testbench failed, mostly on ``STATUS`` reading 0x01 where 0x21 was
-expected and on sequence drops from beats lost or taken twice. We also ran it on copies of the A0
-RTL with our own B0 lane and bit 5, each with one fault. Threshold three with the late qualifier
+expected and on sequence drops from beats lost or taken twice. It was also run on copies of the A0
+RTL with a B0 lane and bit 5 written apart from the patch, each with one fault. Threshold three with the late qualifier
 failed ``queue`` (one overflow on each lane, ``lane_ready`` still high with two entries held). A
 write that wins over a set in the same cycle, and a set one cycle after bit 0's, failed
 ``registers``. A bit 5 without the core reset failed ``resets``, and one set by P or Q alone, or
