@@ -256,7 +256,10 @@ figures and ends with PASS or FAIL, and a check that cannot read its input fails
      - Spare area at least 2% of the cell area, a passing set in every 25 um square (laid from the
        core's lower-left corner) that holds the centre of a logic cell, each set's scan flop on
        ``clk_core`` with no clock gate above it and on a chain from ``scan_in`` to ``scan_out``,
-       its scan enable from ``scan_en``, and the spare map row for row.
+       its scan enable from ``scan_en``, and the spare map row for row. A cell that an ECO took (a
+       gate whose output drives a net, a flop whose D left its set's tie net) counts as logic, so
+       that on B0 the figures are those of the spares left; a set whose flop was taken covers no
+       square. The B0 status flop must stay on the free clock, taken or not.
    * - ``idle-power``
      - The workload run on the final netlist (it must pass the testbench), with the switching
        activity of its full-load and idle windows. Standard-cell power (the arrays left out) at
