@@ -29,6 +29,7 @@ step floorplan make check-floorplan
 step vt-share make check-vt
 step utilization make check-utilization
 step routed make check-routed
+step spares make check-spares
 step equivalence make equiv
 step four-state make four-state
 step b0-rtl make check-rtl-b0
