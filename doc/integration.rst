@@ -8,7 +8,10 @@ below, its pins on the north and west edges and its M9 supply straps.
 
 The figures in this document come from the A0 layout of run r13, a whole ``make signoff`` from a
 clean checkout. They were read from the views of the layout in ``build/flow``, which was built at
-the same commit with the same settings.
+the same commit with the same settings. Release 1.0 (runs r15 and r16, commit e36d762) judged the
+same A0 layout, with the same final DEF, and ``make views`` and ``make views-b0`` built and passed
+their check in those clean checkouts, with the same insertion delays and clock-to-output figures
+as below.
 
 Views
 -----

@@ -32,3 +32,5 @@ faults check caught 16 of 16 planted faults (1,082 s), the equivalence tool prov
 netlist equal to the B0 RTL through its synthesis, the base-layer comparison (``make compare-base-layers``) found
 the 15 layers below M1 of the two GDS files equal, on GDS files streamed from DEFs with the same
 checksums as r13's A0 and r14's B0, scan shift passed on 16 chains, and idle power was 5.60% of full load with the B0 bench.
+
+Release 1.0 (r16) repeated this run to its end at commit e36d762 (``runs/r16_release_b0.rst``).

@@ -13,3 +13,5 @@ r11,2026-12-24,6f533d6,detailed route and sign-off slack,6.2,0,0.4,0,0,70188,"r1
 r12,2026-12-24,05cf47b,ECO after detailed route and sign-off slack,0.0,0,10.0,0,0,70188,"chains grouped by clock net, repair of missed ends only, hold ECO to 10 ps; 108,973 cells, 7,586 delay cells; sign-off +0.2 ps setup, +6.4 ps hold; skew 47.1 ps SS"
 r13,2026-12-25,7b0cd4b,whole sign-off of A0 from a clean checkout,0.2,0,6.4,0,0,70188,"sign-off figures; SIGNOFF OPEN, 28 passed, open mutants (tool row); own checks all pass (skew 47.1 ps, slew 55.75 ps, spares 3.04% in 111 of 111 squares, SLVT 5.10%, idle 5.60%); 108,973 cells"
 r14,2026-12-25,7b0cd4b,whole sign-off of B0 from a clean checkout (not finished),0.3,0,6.4,0,0,70188,"ECO of 3 changes (1, 2 and 10 gates); 23 checks passed before the session ended, frozen 7 of 7, equiv 6 of 6, slack 45 of 45, gatesim 24 of 24; drc, clocks, faults and own checks not reached in this run"
+r15,2026-12-25,e36d762,release 1.0: whole sign-off of A0 from a clean checkout and the release run,0.2,0,6.4,0,0,70188,"make signoff: SIGNOFF OPEN, 28 passed, open mutants (tool row, same Verilator error); own checks 12 of 12 pass; same final DEF and recorded figures as r13; make views passed; release run: SIGNOFF FAIL, 29 passed, failed mutants only (open items fail at a release)"
+r16,2026-12-25,e36d762,release 1.0: whole sign-off of B0 from a clean checkout and the release run,0.3,0,6.4,0,0,70188,"make signoff-b0: SIGNOFF OPEN, 29 passed, open mutants (tool row); frozen 7 of 7, faults 16 of 16; own checks 11 of 11 pass (equivalence, base layers 15 of 15 equal, skew 47.1 ps, slew 55.75 ps); make views-b0 passed; release run: SIGNOFF FAIL, 30 passed, failed mutants only (open items fail at a release)"
