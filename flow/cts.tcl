@@ -1,4 +1,4 @@
-# Clock tree stage: first-level gates at the root, tree on M5, arrays on their own gate's leaves, repair at both corners
+# Clock tree stage: first-level gates by their units, tree on M5, arrays on their own gate's leaves, repair at both corners
 
 set stage_input $::env(BUILD)/placed.odb
 source flow/open.tcl
@@ -26,19 +26,21 @@ if {[llength $first_gates] != $lanes + $banks + 1 || $banks == 0} {
   error "cts: found [llength $first_gates] first-level gates for $lanes lanes and $banks banks"
 }
 
-# The gates stand in a column in the west strip, either side of clk_core's pin, so that they all see the
-# clock at one time and each gated subtree carries its unit's share of the trunk east along the macro row.
-set clock_pin [lindex [[$block findBTerm clk_core] getBPins] 0]
-set pin_y [expr {([[$clock_pin getBBox] yMin] + [[$clock_pin getBBox] yMax]) / 2}]
-set core [$block getCoreArea]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set gate_x [expr {[$core xMin] + round(1.08 * $dbu)}]
-set index 0
-foreach inst [lsort -command {apply {{a b} { string compare [plain_name $a] [plain_name $b] }}} $first_gates] {
-  set offset [expr {(($index + 1) / 2) * ($index % 2 ? 1 : -1)}]
-  $inst setLocation $gate_x [expr {(($pin_y / $row_height) + $offset) * $row_height}]
+# Each gate stands at the centre of the pins that it clocks, so the trunk to a unit is shared by the
+# whole free tree and two units' clock paths part only near the units.
+foreach inst $first_gates {
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr loads
+  }
+  $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
   $inst setPlacementStatus PLACED
-  incr index
 }
 detailed_placement
 
