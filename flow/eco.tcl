@@ -60,15 +60,51 @@ if {$strip_x < [$core xMax]} {
     }
   }
 }
-if {$setup_wns < 0} {
-  repair_timing -setup -sequence size
-}
 # Hold margin on the extracted wires
 # Sign-off read hold 0.36 ps lower than this extraction on average (0.57 ps standard deviation) and
 # up to 5.0 ps lower at one endpoint, over the 10,591 endpoints under 20 ps at FF (runs/, r11). The
 # route stage's 5 ps at global route ends near 1 ps after detailed routing, so here every endpoint
 # under 10 ps gets a delay cell, which keeps sign-off's hold at 5 ps or more.
 set hold_margin 10
+
+# Delay cells beyond the hold margin
+# Each stage before this one repaired hold on estimated wires and its own port reference, so some ends
+# carry more delay than the extracted wires need. A delay cell goes where the hold slack through it,
+# less its own delay at FF, still leaves the margin and 3 ps. The smallest go first, so that an end
+# keeps as few cells as it can. Their nets lose their wires and are routed again below.
+set removed_delay_cells 0
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![string match HB* [[$inst getMaster] getName]]} continue
+  set name [$inst getName]
+  set a [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set y [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  set delay [expr {min([get_property $y arrival_min_rise] - [get_property $a arrival_min_rise],
+    [get_property $y arrival_min_fall] - [get_property $a arrival_min_fall])}]
+  lappend candidates [list $delay $name]
+}
+foreach candidate [lsort -real -index 0 $candidates] {
+  lassign $candidate delay name
+  set y [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  set a [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set delay [expr {min([get_property $y arrival_min_rise] - [get_property $a arrival_min_rise],
+    [get_property $y arrival_min_fall] - [get_property $a arrival_min_fall])}]
+  if {[get_property $y slack_min] - $delay < $hold_margin + 3} continue
+  set inst [$block findInst $name]
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  remove_buffers [list $name]
+  set net [$driver getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr removed_delay_cells
+}
+puts "eco: $removed_delay_cells delay cells taken out"
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -sequence size
+}
+
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
