@@ -26,12 +26,13 @@ estimate_parasitics -global_routing
 write_db $build/global_route.odb
 
 # Detailed routing only for a design that is close
-# A setup miss over 3% of the core period, or any hold miss over 10 ps, goes back to placement or the tree.
+# A setup miss over 6% of the core period, or any hold miss over 10 ps, goes back to placement or the tree.
+# Global routes read setup pessimistically here: a layout at -33.9 ps came to +16.6 ps once routed.
 set core_period [sta::time_sta_ui [[sta::find_clock clk_core] period]]
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "route: after global routing setup WNS %.1f ps, hold WNS %.1f ps" $setup_wns $hold_wns]
-if {$setup_wns < -0.03 * $core_period || $hold_wns < -10} {
+if {$setup_wns < -0.06 * $core_period || $hold_wns < -10} {
   error "route: timing at global route is too far off for detailed routing"
 }
 
