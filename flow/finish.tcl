@@ -14,6 +14,15 @@ check_placement -verbose
 # Spare-cell map of the final placement
 run_hook flow/spares.tcl
 
+# Placement regions served the placement stages only; left in the DEF, they reach the GDS as shapes on a
+# layer outside the kit
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 write_db $build/final.odb
 write_def $build/final.def
 
