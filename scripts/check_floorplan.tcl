@@ -408,7 +408,7 @@ foreach inst $scan_flops {
 report "scan flops on a chain" "[expr {[llength $scan_flops] - $off_chain}] of [llength $scan_flops]" "all" \
   [expr {$off_chain == 0 && [llength $scan_flops] > 0}]
 
-# Scan enable on every scan flop, through buffers and inverter pairs
+# Scan enable on every scan flop, through buffers and inverter pairs (repair may use the clock inverters)
 set unreached 0
 foreach inst $scan_flops {
   set net [[$inst findITerm SE] getNet]
@@ -416,9 +416,9 @@ foreach inst $scan_flops {
   for {set depth 0} {$depth < 64 && $net ne "NULL" && [$net getBTermCount] == 0} {incr depth} {
     set driver [$net getFirstOutput]
     set net NULL
-    if {$driver ne "NULL" && [regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName] -> kind]} {
+    if {$driver ne "NULL" && [regexp {^(BUF|HB|INV|CKINV)} [[[$driver getInst] getMaster] getName] -> kind]} {
       set net [[[$driver getInst] findITerm A] getNet]
-      set inverted [expr {$inverted ^ ($kind eq "INV")}]
+      set inverted [expr {$inverted ^ ($kind in {INV CKINV})}]
     }
   }
   if {$net eq "NULL" || $inverted || [$net getBTermCount] == 0 || [[$net get1stBTerm] getName] ne "scan_en"} {
