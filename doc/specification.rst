@@ -165,7 +165,9 @@ Clocks
 
 ``clk_core`` enters at the middle of the west edge and runs east along the macro row. The first
 level of the tree has one clock gate per lane, one per bank and one for the shared logic (map lookup,
-crossbar, report, registers and control). A small ungated branch holds the synchronizers, the reset
+crossbar, report, registers and control). Each first-level gate is placed at the centre of the
+registers it clocks, so the ungated branch carries the clock out to the units and two units' clock
+paths part close to them, where the on-chip variation they carry apart is small. A small ungated branch holds the synchronizers, the reset
 tree, ``lane_ready`` and ``ready_prev``, the lane input valid registers, the input data leaf gates
 and every first-level enable register. Finer gates sit on the contexts, the queues and the pipeline
 registers.
@@ -208,7 +210,9 @@ Datapath registers have no reset.
 Scan is full scan with the kit's scan flop ``SDFHx*`` (output QN only). There are 15 chains in
 ``clk_core``, balanced within 5%, and one chain in ``clk_csr``. The synchronizer flops stay off
 the chains, because the kit's scan flop has no asynchronous reset. No chain crosses a domain or ends
-on a synchronizer's first stage. Clock gates take ``scan_en`` on their test pin.
+on a synchronizer's first stage. Clock gates take ``scan_en`` on their test pin. Within a chain the
+flops of one clock net follow each other, because a link between two gated subtrees needs delay
+cells for their skew in shift.
 
 Memories
 --------
@@ -321,7 +325,9 @@ with derate) = about 400 ps, so the bank registers its read data and writes a cy
 
 Lane inputs arrive 290 ps after the clock and go straight into registers at the pins. ``lane_ready``
 and the report outputs are driven straight from registers near the pins, and ``rpt_ready`` goes into
-the skid buffer's register.
+the skid buffer's register. The report's output and skid registers are held in the west strip beside
+the ``rpt_*`` pins by a placement region, so only the report queue's one-cycle path to them crosses
+the die.
 
 Throughput is one beat per lane per cycle, 89.6 GB/s per lane and 358 GB/s at four lanes. On average
 a lane closes a sector every eight cycles, so the banks see 0.5 updates a cycle against a capacity of
