@@ -79,7 +79,7 @@ proc ::spares::run {} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
         set out_net [[$inst findITerm Y] getNet]
         if {$out_net ne "NULL"} {
           lappend loads {*}[dft_loads_behind_buffers $out_net]
@@ -295,6 +295,7 @@ proc ::spares::run {} {
       $tie setLocation $x $y
       $tie setPlacementStatus PLACED
       set held [list $tie $tie_net]
+      set members [list $tie]
 
       # Scan flop
       set flop [odb::dbInst_create $block $flop_master "${prefix}_flop"]
@@ -303,6 +304,7 @@ proc ::spares::run {} {
       [$flop findITerm SE] connect $scan_en_net
       $flop setLocation [expr {$x + [$tie_master getWidth]}] $y
       $flop setPlacementStatus PLACED
+      lappend members $flop
 
       # Gates, inputs tied low and outputs open
       for {set g 0} {$g < $set_groups} {incr g} {
@@ -319,6 +321,7 @@ proc ::spares::run {} {
           $gate setLocation $gx $gy
           $gate setPlacementStatus PLACED
           lappend held $gate
+          lappend members $gate
           set gx [expr {$gx + [[$gate getMaster] getWidth]}]
           incr index
         }
@@ -327,6 +330,21 @@ proc ::spares::run {} {
       # The flop stays free, because the tree builder stops at a dont_touch flop.
       foreach object $held {
         $object setDoNotTouch 1
+      }
+
+      # A set inside a placement region joins the region's group, or legalizing pushes it out of its square
+      foreach region_group [$block getGroups] {
+        set region [$region_group getRegion]
+        if {$region eq "NULL"} {
+          continue
+        }
+        foreach box [$region getBoundaries] {
+          if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            foreach inst $members {
+              $region_group addInst $inst
+            }
+          }
+        }
       }
     }
 
