@@ -543,9 +543,20 @@ dict for {name net} $touched_nets {
 global_route -end_incremental
 puts "eco: [dict size $touched_nets] nets to route: [lsort [lmap net [dict keys $touched_nets] {plain $net}]]"
 
+# The router moves wires near the changed nets to make way, clock wires too, unless they are fixed
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && [$net getWireType] eq "ROUTED"} {
+    $net setWireType FIXED
+    lappend clock_nets $net
+  }
+}
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $build/eco_b0_drc.rpt -droute_end_iter 64 -verbose 1
 set_thread_count $::env(THREADS)
+foreach net $clock_nets {
+  $net setWireType ROUTED
+}
 set drc_file [open $build/eco_b0_drc.rpt]
 set violations [regexp -all {violation type} [read $drc_file]]
 close $drc_file
