@@ -38,7 +38,9 @@ proc take_picture {} {
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     gui::add_ruler [expr {$x - 3}] $y [expr {$x + 3}] $y ""
     gui::add_ruler $x [expr {$y - 3}] $x [expr {$y + 3}] ""
-    gui::add_label [expr {$x + 2}] [expr {$y + 2}] $label
+    # Bank gates share the channels with the lane and shared gates, so their names go below the cross
+    set offset [expr {[string match bank* $label] ? -8 : 2}]
+    gui::add_label [expr {$x + 2}] [expr {$y + $offset}] $label
   }
   save_image -resolution 0.3 $::env(PICTURE_PNG)
 }

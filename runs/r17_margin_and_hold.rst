@@ -2,8 +2,8 @@ r17: I/O margin, hold repair and scan order at their causes
 ===========================================================
 
 A0 layouts built with ``make layout`` at six threads, each in a build folder of its own, from
-the same synthesis as release 1.0 (84,433 cells). The decided layout is x7, rebuilt in
-``build/flow`` from the commit that follows this record.
+the same synthesis as release 1.0 (84,433 cells). The decided layout is x9, rebuilt in
+``build/flow`` at commit b291b0b.
 
 What the 1.0 layout showed
 --------------------------
@@ -78,13 +78,24 @@ database after the ECO).
        than the extracted wires need, and the takeback cannot undo a cell that is still needed
        in part
 
+   * - x9
+     - x7 with the spare sets of the report strip in the strip's placement group
+     - routed setup +11.97 ps, hold +9.88 ps after the ECO; 4,106 delay cells; skew 48.4 ps at SS
+       and 32.9 ps at FF; 1,971 clock buffers; spares in 110 of 110 squares
+
 x3 was kept over x5 and x6: its chains ended near their ports, its skew fell, and it had the fewest
 delay cells. Sign-off's timing, electrical, clocks and routing checks on x3 (``signoff run --only``)
 gave setup +22.3 ps at SS (a lane fold register) and hold +6.7 ps at FF (array data), but failed the
 electrical check: ``port_buffers: 2 ports meet logic with no buffer or pad between: lane_valid[0],
 lane_valid[1]``. The setup repair of the placement stage had taken off the buffer that
 ``buffer_ports`` put on each ``lane_valid`` input. x7 keeps every port buffer, which moved the repairs
-and the tree enough that its figures are its own; x7 is the layout decided here.
+and the tree enough that its figures are its own. Its spare check then failed: the report strip's
+placement region kept the three spare sets of squares 0_4 to 0_6 out (107 of 110 squares held a
+set), since only a region's group may stand in it. x9 puts those sets into the group; it is the
+layout decided here. The B0 ECO on x9 then moved two clock leaf nets while routing the changed nets
+beside them, which its own check refuses; the B0 reroute now holds the clock wires fixed, and routes
+clean with no clock net moved (1, 2, 1, 2 and 10 gates for the five changes, 15 of 15 base layers
+equal to A0's).
 The route stage's rule now lets detailed routing start from a miss of up to 6% of the period at
 global route, since x3 read -33.9 ps there and +16.6 ps once routed. x4 and x6 were dropped: a
 lane input still needs two delay cells even 14 ps ahead of the mean at FF, since the derates on
@@ -94,26 +105,29 @@ both clock paths, 8 ps of uncertainty and the register's hold time come to about
 Result
 ------
 
-Flow's extraction of x7's final database (``eco_timing.rpt``):
+Flow's extraction of x9's final database (``build/flow/eco_timing.rpt``):
 
 .. code-block:: text
 
    unit         WNS (ps)     TNS (ps)  failing
-   lane             25.7          0.0        0
-   bank             39.0          0.0        0
-   crossbar         82.4          0.0        0
-   map             105.0          0.0        0
-   report           29.4          0.0        0
-   csr              83.3          0.0        0
-   All modes and corners: setup WNS 25.69 ps, TNS 0.0 ps
-   All modes and corners: hold WNS 9.84 ps, TNS 0.0 ps
+   lane             12.0          0.0        0
+   bank             39.7          0.0        0
+   crossbar         49.5          0.0        0
+   map              93.2          0.0        0
+   report           24.6          0.0        0
+   csr              80.1          0.0        0
+   All modes and corners: setup WNS 11.97 ps, TNS 0.0 ps
+   All modes and corners: hold WNS 9.88 ps, TNS 0.0 ps
    corner     least (ps)    most (ps)  skew (ps)
-   slow            374.4        414.3       39.9
-   fast            219.3        248.5       29.2
+   slow            374.5        422.9       48.4
+   fast            223.5        256.4       32.9
 
 Neither setup nor hold is negative by the flow's extraction, so ``routed-slack`` leaves
-``signoff/pending``. The clock reaches its registers 374 to 414 ps after the pin at SS, against 410
-to 457 ps in 1.0.
+``signoff/pending``. The clock reaches its registers 375 to 423 ps after the pin at SS, against 410
+to 457 ps in 1.0. The skew at SS is 1.3 ps above 1.0's 47.1 ps (limit 60): the tree builder now
+balances gated branches that start at the units rather than at the pin, and x7's tree, from nearly
+the same placement, had 39.9 ps. The equivalence proofs of the final netlist passed
+(``make equiv``), as did the floorplan, routed, spare, SLVT (6.91%) and utilization checks.
 
 Delay cells by the class of their worst hold path (``make hold-classes``):
 
@@ -126,30 +140,35 @@ Delay cells by the class of their worst hold path (``make hold-classes``):
      - r17
    * - Scan paths
      - 3,043
-     - 663
+     - 644
    * - Lane inputs
      - 2,790
-     - 2,175
+     - 2,179
    * - Array data
      - 1,159
-     - 956
+     - 918
    * - Between first-level subtrees
      - 780
-     - 241
+     - 384
    * - Inside one subtree
      - 14
-     - 4
+     - 51
    * - Register-port, report and scan inputs, outputs, array address and enables
      - 69
-     - 91
+     - 93
    * - All, by class (delay cells and hold buffers)
      - 7,855
-     - 4,130
+     - 4,269
    * - Delay cells (HB1 to HB4)
      - 7,586
-     - 4,012
+     - 4,106
 
-The target of 3,800 delay cells is missed by 212. The lane inputs keep two cells each (2,175 for
-1,106 inputs), for the reason given under the experiments, after three attempts at them: the
-takeback, x4 and x6; x8 tried the margins instead and came out worse. Not checked in this run: the whole sign-off of x7, which the clean-checkout
-runs that follow make.
+Of the 4,106 delay cells, those on scan paths part as follows (shift at FF, the worst path through
+each cell): 336 join two gates inside one first-level subtree, 277 two leaves of one gate, 12 two
+first-level subtrees, 13 start at a port and 1 stays inside one leaf.
+
+The target of 3,800 delay cells is missed by 306 (x7 came within 212). The lane inputs keep two
+cells each (2,179 for 1,106 inputs), for the reason given under the experiments, after three attempts at them: the
+takeback, x4 and x6; x8 tried the margins instead and came out worse. The scan class could fall further if each gate's flops were ordered by
+clock leaf after the tree is built; that was not tried. Not checked in this run: the whole sign-off
+of x9, which the clean-checkout runs that follow make.
