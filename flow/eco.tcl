@@ -109,6 +109,25 @@ unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# Inputs get 5 ps more
+# Sign-off read a lane_tag input 10 ps lower than this extraction (r17: 3.8 against 13.9 ps). It takes
+# each corner's own reference register, and the long wires from the pins extract a little differently.
+# An end whose worst hold path in either mode starts at an input port gets one delay cell (about 15 ps at FF) if it has
+# less than the margin and 5 ps here, as long as its setup keeps 30 ps.
+set port_margin [expr {$hold_margin + 5}]
+set port_ends {}
+foreach path_end [find_timing_paths -path_delay min -from [all_inputs] -slack_max $port_margin -group_path_count 100000 \
+    -endpoint_path_count 1] {
+  dict set port_ends [get_full_name [$path_end pin]] [$path_end pin]
+}
+set port_cells 0
+foreach pin [dict values $port_ends] {
+  if {[get_property $pin is_port] || [get_property $pin slack_max] < 30} continue
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $pin] -buffer_name port_hold -net_name port_hold
+  incr port_cells
+}
+puts "eco: $port_cells delay cells at input ports for their 5 ps more"
+
 puts [format "eco: setup WNS %.2f ps, hold WNS %.2f ps before rerouting" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 detailed_placement
