@@ -2,8 +2,9 @@ r17: I/O margin, hold repair and scan order at their causes
 ===========================================================
 
 A0 layouts built with ``make layout`` at six threads, each in a build folder of its own, from
-the same synthesis as release 1.0 (84,433 cells). The decided layout is x9, rebuilt in
-``build/flow`` at commit b291b0b.
+the same synthesis as release 1.0 (84,433 cells). The decided layout is x10, rebuilt in
+``build/flow`` at the commit that adds this paragraph's last step, and checked there with the sign-off
+command's slack and electrical checks (``signoff run --only``).
 
 What the 1.0 layout showed
 --------------------------
@@ -83,6 +84,11 @@ database after the ECO).
      - routed setup +11.97 ps, hold +9.88 ps after the ECO; 4,106 delay cells; skew 48.4 ps at SS
        and 32.9 ps at FF; 1,971 clock buffers; spares in 110 of 110 squares
 
+   * - x10
+     - x9 with one delay cell on each input-port end under 15 ps of hold in the ECO
+     - 34 cells (CSR inputs, ``lane_tag[7]``, ``rpt_ready``); sign-off setup +16.8 ps, hold +6.1 ps;
+       4,140 delay cells
+
 x3 was kept over x5 and x6: its chains ended near their ports, its skew fell, and it had the fewest
 delay cells. Sign-off's timing, electrical, clocks and routing checks on x3 (``signoff run --only``)
 gave setup +22.3 ps at SS (a lane fold register) and hold +6.7 ps at FF (array data), but failed the
@@ -96,6 +102,15 @@ layout decided here. The B0 ECO on x9 then moved two clock leaf nets while routi
 beside them, which its own check refuses; the B0 reroute now holds the clock wires fixed, and routes
 clean with no clock net moved (1, 2, 1, 2 and 10 gates for the five changes, 15 of 15 base layers
 equal to A0's).
+
+Sign-off's slack check on x9 gave setup +16.8 ps at SS and hold +3.8 ps at FF, on ``lane_tag[7]`` to
+``gen_lane[0].u_lane.input_tag[7]``, where the flow's extraction read 13.9 ps. Sign-off times each
+corner in a session of its own, so its port reference is the register nearest that corner's mean
+(``gen_bank[6].u_bank.read_count[3]``), while the flow's, chosen over both corners, is another
+(``gen_lane[1]``'s close queue); and the input's long wire from the pin extracts with less delay at
+sign-off. The ECO therefore gives the ends of input-port paths 5 ps more margin (x10). Sign-off then
+read hold +6.1 ps (array data of bank 4) and setup +16.8 ps (``input_tag[22]`` to
+``u_locate.row[4]``).
 The route stage's rule now lets detailed routing start from a miss of up to 6% of the period at
 global route, since x3 read -33.9 ps there and +16.6 ps once routed. x4 and x6 were dropped: a
 lane input still needs two delay cells even 14 ps ahead of the mean at FF, since the derates on
@@ -105,7 +120,7 @@ both clock paths, 8 ps of uncertainty and the register's hold time come to about
 Result
 ------
 
-Flow's extraction of x9's final database (``build/flow/eco_timing.rpt``):
+Flow's extraction of x10's final database (``build/flow/eco_timing.rpt``):
 
 .. code-block:: text
 
@@ -122,12 +137,23 @@ Flow's extraction of x9's final database (``build/flow/eco_timing.rpt``):
    slow            374.5        422.9       48.4
    fast            223.5        256.4       32.9
 
+Sign-off's slack and electrical checks on it (``build/signoff/r17_slack3``):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        45 of 45 items passed
+   figures: period_ns=0.714 setup_slack_ns=0.016846 hold_slack_ns=0.006081
+
 Neither setup nor hold is negative by the flow's extraction, so ``routed-slack`` leaves
 ``signoff/pending``. The clock reaches its registers 375 to 423 ps after the pin at SS, against 410
-to 457 ps in 1.0. The skew at SS is 1.3 ps above 1.0's 47.1 ps (limit 60): the tree builder now
-balances gated branches that start at the units rather than at the pin, and x7's tree, from nearly
-the same placement, had 39.9 ps. The equivalence proofs of the final netlist passed
-(``make equiv``), as did the floorplan, routed, spare, SLVT (6.91%) and utilization checks.
+to 457 ps in 1.0. The skew at SS is 1.3 ps above 1.0's 47.1 ps (limit 60), and the worst clock-pin
+slew 58.53 ps against 55.75 ps (limit 60): the tree builder now balances gated branches that start at
+the units rather than at the pin, and x7's tree, from nearly the same placement, had 39.9 ps of skew.
+The SLVT share rose from 5.10% to 6.91%, where repair closed the longer paths of the new placement.
+The equivalence proofs of x9's final netlist passed (``make equiv``), as did the floorplan, routed,
+spare, SLVT and utilization checks; on x10 the spare, routed, SLVT, skew and clock-slew checks
+passed again.
 
 Delay cells by the class of their worst hold path (``make hold-classes``):
 
@@ -161,14 +187,15 @@ Delay cells by the class of their worst hold path (``make hold-classes``):
      - 4,269
    * - Delay cells (HB1 to HB4)
      - 7,586
-     - 4,106
+     - 4,106 (x10: 4,140)
 
 Of the 4,106 delay cells, those on scan paths part as follows (shift at FF, the worst path through
 each cell): 336 join two gates inside one first-level subtree, 277 two leaves of one gate, 12 two
 first-level subtrees, 13 start at a port and 1 stays inside one leaf.
 
-The target of 3,800 delay cells is missed by 306 (x7 came within 212). The lane inputs keep two
+The class table is x9's; x10 adds 34 cells at input ports. The target of 3,800 delay cells is
+missed by 340 (x7 came within 212). The lane inputs keep two
 cells each (2,179 for 1,106 inputs), for the reason given under the experiments, after three attempts at them: the
 takeback, x4 and x6; x8 tried the margins instead and came out worse. The scan class could fall further if each gate's flops were ordered by
 clock leaf after the tree is built; that was not tried. Not checked in this run: the whole sign-off
-of x9, which the clean-checkout runs that follow make.
+of x10, which the clean-checkout runs that follow make.
