@@ -6,12 +6,10 @@ in two revisions. A0 is the routed block. B0 is a metal-only change of A0's rout
 controller's next stepping, and both are handed over. The chip sees the block through the views
 below, its pins on the north and west edges and its M9 supply straps.
 
-The figures in this document come from the A0 layout of run r13, a whole ``make signoff`` from a
-clean checkout. They were read from the views of the layout in ``build/flow``, which was built at
-the same commit with the same settings. Release 1.0 (runs r15 and r16, commit e36d762) judged the
-same A0 layout, with the same final DEF, and ``make views`` and ``make views-b0`` built and passed
-their check in those clean checkouts, with the same insertion delays and clock-to-output figures
-as below.
+The figures in this document come from the A0 and B0 layouts of run r17 (commit 9414162), read from
+their views, which ``make views`` and ``make views-b0`` wrote and checked in ``build/flow`` and
+``build/b0``. Release 1.0 (commit e36d762) had another layout, with the clock at its registers about
+25 ps later; its figures are in that commit's copy of this document.
 
 Views
 -----
@@ -101,14 +99,14 @@ Clocks
      - Insertion delay, FF (ps)
    * - ``clk_core``
      - 714 ps
-     - 26,845
-     - 409.2 (389.6 to 436.8)
-     - 248.3 (237.2 to 264.7)
+     - 26,844
+     - 383.8 (364.3 to 412.7)
+     - 229.4 (218.8 to 251.7)
    * - ``clk_csr``
      - 5.0 ns
      - 85
-     - 51.5 (50.8 to 51.9)
-     - 32.6 (31.5 to 33.3)
+     - 50.8 (50.2 to 51.3)
+     - 32.5 (31.9 to 33.3)
 
 A sink's insertion delay is the middle of its early and late arrival from the clock pin, with
 extracted wires and the 5% derates. The sinks are the registers and the SRAM macros. The two clocks
@@ -162,8 +160,8 @@ constraints, and every output drives 5 fF.
 In scan shift every port has 4.0 ns of the 10 ns period outside the block. The models give these
 figures at zero input slew and the smallest load of their tables, from the clock edge at the
 block's clock pin. A negative setup means that data may arrive after that edge, because the block's
-own tree delays the capture. For example, a lane input at SS may arrive up to 48.3 ps after the
-edge at ``clk_core`` and must stay stable until 333.2 ps after it.
+own tree delays the capture. For example, a lane input at SS may arrive up to 82.4 ps after the
+edge at ``clk_core`` and must stay stable until 301.9 ps after it.
 
 .. list-table::
    :header-rows: 1
@@ -175,35 +173,35 @@ edge at ``clk_core`` and must stay stable until 333.2 ps after it.
      - Clock to output SS
      - Clock to output FF
    * - lane inputs
-     - -48.3 / -71.4
-     - 333.2 / 208.5
+     - -82.4 / -62.4
+     - 301.9 / 192.5
      -
      -
    * - ``rpt_ready``
-     - -148.5 / -83.5
-     - 316.4 / 193.0
+     - -144.3 / -80.2
+     - 311.0 / 185.9
      -
      -
    * - register port inputs
-     - 93.9 / 40.1
-     - 2.9 / 11.8
+     - 83.3 / 37.3
+     - -8.3 / 6.8
      -
      -
    * - ``lane_ready``
      -
      -
-     - 543.8 to 584.5
-     - 317.7 to 332.1
+     - 574.9 to 628.9
+     - 335.8 to 362.1
    * - ``rpt_valid``, ``rpt_data``
      -
      -
-     - 540.0 to 629.9
-     - 321.3 to 377.2
+     - 506.4 to 580.5
+     - 291.6 to 327.8
    * - ``csr_ack``, ``csr_rdata``
      -
      -
-     - 184.4 to 256.2
-     - 100.5 to 127.7
+     - 152.0 to 209.4
+     - 85.4 to 112.2
 
 Modes and resets
 ----------------
@@ -255,7 +253,7 @@ The drops of the two levels add, so the static drop of the specification is shar
      - Measured
    * - Block, bump to cell
      - 3% of 0.63 V (18.9 mV)
-     - 1.19% VDD, 2.36% VSS (r13, arrays at their estimated power)
+     - 1.20% VDD, 2.09% VSS (r18, arrays at their estimated power)
    * - Chip, supply to bump
      - the chip's own budget, on top of the block's
      - not part of this block
@@ -265,9 +263,10 @@ Spare cells
 
 A spare set holds a tie cell, a scan flop and groups of inverters, NAND2, NOR2, AOI21, OAI21, AOI22,
 OAI22, XOR2 and AO22 gates, with their inputs tied low and their outputs open. The sets are placed
-after global placement, one in each 25 um square of logic (111 sets) and one beside each of the
+after global placement, one in each 25 um square of logic (110 sets) and one beside each of the
 three registers that B0 changes (``lane_ready[0]``, ``lane_ready[1]`` and ``STATUS``), which carry
-twice the gates. That makes 114 sets and 4,908 cells (558.3 um2).
+twice the gates. That makes 113 sets and 4,866 cells (553.5 um2). A set that falls in the report's
+placement region beside the ``rpt_*`` pins joins the region's group, so it stays in its square.
 
 Every spare flop is clocked by ``clk_core`` from a leaf of its tree with no clock gate above it, and
 sits on a ``clk_core`` scan chain. A flop that an ECO takes therefore sees every edge, even where the
@@ -338,7 +337,7 @@ spare map there names the 11 spare cells that B0 takes.
    * - Spare cell
      - Master
      - Use in B0 (map)
-   * - ``spare_ready0_inv_6_0``
+   * - ``spare_ready0_inv_4_0``
      - ``INVx1_ASAP7_75t_L``
      - lane 0 ready_prev
    * - ``spare_ready1_inv_6_0``
@@ -347,13 +346,13 @@ spare map there names the 11 spare cells that B0 takes.
    * - ``spare_status_flop``
      - ``SDFHx1_ASAP7_75t_L``
      - u_csr.status_pq
-   * - ``spare_status_nor2_1_3``
+   * - ``spare_status_nor2_0_3``
      - ``NOR2x1_ASAP7_75t_L``
      - status_pq set, P and Q
-   * - ``spare_status_nand2_1_2``
+   * - ``spare_status_nand2_0_2``
      - ``NAND2x1_ASAP7_75t_L``
      - status_pq set
-   * - ``spare_status_nor2_0_3``
+   * - ``spare_status_nor2_1_3``
      - ``NOR2x1_ASAP7_75t_L``
      - status_pq clear
    * - ``spare_status_oai21_0_5``
@@ -362,13 +361,13 @@ spare map there names the 11 spare cells that B0 takes.
    * - ``spare_status_mux_0_9``
      - ``AO22x1_ASAP7_75t_L``
      - status_pq reset
-   * - ``spare_0_1_nor2_2_3``
+   * - ``spare_0_2_nor2_2_3``
      - ``NOR2x1_ASAP7_75t_L``
      - status_pq read, STATUS word
-   * - ``spare_0_1_nor2_0_3``
+   * - ``spare_0_2_nor2_0_3``
      - ``NOR2x1_ASAP7_75t_L``
      - status_pq read, decode
-   * - ``spare_0_1_mux_2_9``
+   * - ``spare_0_2_mux_2_9``
      - ``AO22x1_ASAP7_75t_L``
      - status_pq read, OR into bit 5
 
@@ -376,13 +375,14 @@ The lower threshold takes no spare cell. It moves one input of one existing gate
 already keeps a registered copy of ``lane_ready`` in each lane (``ready_prev``), so the later
 transfer takes one spare inverter on that register's inverted output, and the lane's beat
 qualifier moves from the ready net to the inverter. ``STATUS`` bit 5 takes the spare flop and five
-gates of the set beside ``STATUS``, and three gates of set 0_1 (column 0, row 1) that merge the bit
+gates of the set beside ``STATUS``, and three gates of set 0_2 (column 0, row 2) that merge the bit
 into the read data register ``u_csr.read_data[5]``. The threshold and the transfer touch one and
 two gates in each lane, and bit 5 touches ten, within the limit of 30 gates per change.
 
-B0's clock insertion delays and model figures are A0's to within 0.1 ps, except the clock to output
-of ``lane_ready``. It is earlier in B0, since the beat qualifier's AND gate no longer loads the
-ready net.
+B0's clock insertion delays are A0's to within 0.1 ps, and its other model figures to within
+0.4 ps, except two. The lane inputs' worst setup is 1.5 ps smaller at SS (-80.9 ps) and 0.7 ps at FF,
+because ``lane_valid`` now meets the beat qualifier beside the spare inverter. The clock to output
+of ``lane_ready`` is earlier in B0, since the qualifier's gate no longer loads the ready net.
 
 .. list-table::
    :header-rows: 1
@@ -392,8 +392,8 @@ ready net.
      - SS (ps)
      - FF (ps)
    * - A0
-     - 543.8 to 584.5
-     - 317.7 to 332.1
+     - 574.9 to 628.9
+     - 335.8 to 362.1
    * - B0
-     - 536.5 to 580.1
-     - 313.7 to 329.3
+     - 574.0 to 627.1
+     - 334.7 to 361.3
