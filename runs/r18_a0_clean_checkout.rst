@@ -3,9 +3,9 @@ r18: A0 of commit 9414162 from a clean checkout
 
 ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit 9414162, with an empty build folder
 and an empty HOME, the command on two jobs (``SIGNOFF_JOBS=2``), started beside r19. The layout was
-built from synthesis to GDS at six threads and is r17's decided layout (x10): every figure that the
-command and the own checks gave below equals the one read on the working tree's build of the same
-commit (r17).
+built from synthesis to GDS at six threads and is r17's decided layout (x10): its final DEF has the
+same checksum (83d9aff2...) as the working tree's build of the same commit, and its flow report gives
+the same setup (+11.97 ps), hold (+9.88 ps) and 4,140 delay cells.
 
 The call took 10,895 s and the command ended with::
 

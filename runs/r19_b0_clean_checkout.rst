@@ -6,7 +6,8 @@ build folder and an empty HOME, the command on two jobs, started beside r18. The
 as r18 did, then the B0 ECO on A0's final database (``flow/eco_b0.tcl``), the B0 synthesis for the
 equivalence proof, the whole sign-off of the B0 configuration and the own checks of the B0 layout.
 
-The ECO made the same changes as in r16, on the new A0:
+Its B0 final DEF has the same checksum (81403b7d...) as the working tree's B0 build of the same
+commit. The ECO made the same changes as in r16, on the new A0:
 
 .. code-block:: text
 
