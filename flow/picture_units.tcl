@@ -22,9 +22,10 @@ proc take_picture {} {
     incr group
   }
 
-  # First-level gates, each named beside a cross
+  # First-level gates, each marked by a cross; the names are placed afterwards
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set gates {}
   foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {![regexp {^(gen_lane|gen_bank)\[(\d+)\]\.u_(lane|bank)\.u_gate(_input)?\.u_icg$} $name -> kind index - input] \
@@ -38,9 +39,49 @@ proc take_picture {} {
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     gui::add_ruler [expr {$x - 3}] $y [expr {$x + 3}] $y ""
     gui::add_ruler $x [expr {$y - 3}] $x [expr {$y + 3}] ""
-    # Bank gates share the channels with the lane and shared gates, so their names go below the cross
-    set offset [expr {[string match bank* $label] ? -8 : 2}]
-    gui::add_label [expr {$x + 2}] [expr {$y + $offset}] $label
+    lappend gates [list $x $y $label]
+  }
+
+  # Names: several gates share a channel, so each name takes the first spot beside its cross that
+  # neither a cross nor a name placed before it covers. The GUI centres a name on the point given; at
+  # 0.3 um a pixel a name is about 2.8 um a character wide and 4 um high.
+  set taken {}
+  foreach gate $gates {
+    lassign $gate x y
+    lappend taken [list [expr {$x - 3}] [expr {$y - 3}] [expr {$x + 3}] [expr {$y + 3}]]
+  }
+  foreach gate [lsort -real -index 1 -decreasing [lsort -real -index 0 $gates]] {
+    lassign $gate x y label
+    set half [expr {1.4 * [string length $label] + 0.5}]
+    set spot {}
+    foreach rise {0 6 -6 12 -12 18 -18 24 -24} {
+      foreach side {1 -1} {
+        set centre [expr {$x + $side * (4 + $half)}]
+        set box [list [expr {$centre - $half}] [expr {$y + $rise - 2.5}] [expr {$centre + $half}] [expr {$y + $rise + 2.5}]]
+        lassign $box left bottom right top
+        set free 1
+        foreach other $taken {
+          lassign $other l b r t
+          if {$left < $r && $right > $l && $bottom < $t && $top > $b} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set spot [list $centre [expr {$y + $rise}] $box]
+          break
+        }
+      }
+      if {$spot ne {}} {
+        break
+      }
+    }
+    if {$spot eq {}} {
+      error "picture: no free place for the name $label"
+    }
+    lassign $spot centre middle box
+    lappend taken $box
+    gui::add_label $centre $middle $label
   }
   save_image -resolution 0.3 $::env(PICTURE_PNG)
 }
