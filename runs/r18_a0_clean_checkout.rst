@@ -114,3 +114,6 @@ Hold at FF is 0.3 ps below 1.0's, and above the target of 5 ps. The skew, clock-
 share are a little above 1.0's and within their limits, for the reasons r17 gives. The wire length
 grew from 1.033 to 1.168 m with the chains grouped by clock net. Not run here: the command's
 ``--release`` run of this checkout.
+
+The release run was made later in the same clone at the release commit f2e56d1, whose layout inputs
+equal 9414162's: see r20.

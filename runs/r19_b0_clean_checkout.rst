@@ -43,3 +43,6 @@ RTL (both proofs EQUIVALENT) and the comparison of A0's and B0's GDS below M1 (1
 ``make views-b0`` on the working tree's build of the same commit (r17) wrote and checked the B0 views
 and the spare map, which names the 11 cells that B0 takes. Not run here: the command's ``--release``
 run of this checkout.
+
+The release run was made later in the same clone at the release commit f2e56d1, whose layout inputs
+equal 9414162's: see r21.

@@ -18,3 +18,5 @@ r16,2026-12-25,e36d762,release 1.0: whole sign-off of B0 from a clean checkout a
 r17,2026-12-25,b291b0b,"ECO after detailed route; experiments x1 to x10 on I/O margin, hold repair and scan order, x10 kept",12.0,0,9.9,0,0,70188,"flow extraction of x10; sign-off slack +16.8 ps setup, +6.1 ps hold; scan grouped by clock net per band, first-level gates by units, report output stage at its pins, port buffers kept, delay-cell takeback; 4,140 delay cells (7,586 in 1.0); skew 48.4 ps SS; clock at the registers 375 to 423 ps at SS; B0 cut again with clock wires held: 1, 2, 1, 2 and 10 gates, base layers 15 of 15 equal"
 r18,2026-12-25,9414162,whole sign-off of A0 from a clean checkout (release 1.1 candidate),16.8,0,6.1,0,0,70188,"make signoff: SIGNOFF OPEN, 28 passed, open mutants (tool row, same Verilator error); own checks 12 of 12 pass (skew 48.4 ps, slew 58.53 ps, spares 3.05% in 110 of 110 squares, SLVT 6.91%, idle 5.17%); IR 1.20% VDD, 2.09% VSS; 106,862 cells; --release run not made"
 r19,2026-12-25,9414162,whole sign-off of B0 from a clean checkout (release 1.1 candidate),16.8,0,6.1,0,0,70188,"make signoff-b0: SIGNOFF OPEN, 29 passed, open mutants (tool row); frozen 7 of 7, faults 16 of 16; ECO of 1, 2, 1, 2 and 10 gates with the clock wires held; own checks pass (see record); --release run not made"
+r20,2026-12-25,f2e56d1,release 1.1: make signoff of A0 under the release bars from a clean checkout,16.8,0,6.1,0,0,70188,"signoff run --release inside make signoff: SIGNOFF FAIL, 29 passed, failed mutants only (tool row, same Verilator error); record 21 of 21; own checks 12 of 12 pass; same final DEF and figures as r18; make views passed (insertion 383.8/229.4 ps)"
+r21,2026-12-25,f2e56d1,release 1.1: make signoff-b0 under the release bars from a clean checkout,16.8,0,6.1,0,0,70188,"signoff run --release inside make signoff-b0: SIGNOFF FAIL, 30 passed, failed mutants only; frozen 7 of 7, faults 16 of 16, record 21 of 21; own checks 11 of 11 pass; base layers 15 of 15 equal; make views-b0 passed"
