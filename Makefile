@@ -240,7 +240,7 @@ doc/layout.png: $(BUILD)/final.def flow/picture.tcl
 	  timeout 600 openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/doc_picture.log 2>&1
 	@test -s $@
 
-# The README's placement picture: units in colour, the arrays, and each first-level clock gate named, from
+# The specification's placement picture: units in colour, the arrays, and each first-level clock gate named, from
 # the clock tree stage's DEF
 doc/placement.png: $(BUILD)/cts.odb flow/picture_units.tcl
 	PICTURE_DEF=$(BUILD)/cts.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \

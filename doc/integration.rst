@@ -205,6 +205,40 @@ edge at ``clk_core`` and must stay stable until 301.9 ps after it.
      - 152.0 to 209.4
      - 85.4 to 112.2
 
+Worst path of each unit
+-----------------------
+
+The flow's extraction of the A0 layout of r17 (``eco_timing.rpt``) gives each unit's worst setup
+path at SS as below. It reads setup a little lower than sign-off, which has the lane path at
++16.8 ps (r18). Hold at FF is 9.9 ps or more in every unit by the same extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Unit
+     - Setup (ps)
+     - Worst setup path
+   * - lane
+     - +12.0
+     - ``gen_lane[1].u_lane.input_tag[22]`` to ``gen_lane[1].u_lane.u_locate.row[4]``
+   * - report
+     - +24.6
+     - ``rpt_ready`` to ``u_report.out_word[25]`` (a 390 ps input budget into the output stage at
+       the pins)
+   * - bank
+     - +39.7
+     - ``u_csr.walk_interval_value[0]`` to ``gen_bank[4].u_bank.walk_due``
+   * - crossbar
+     - +49.5
+     - ``gen_bank[0].u_bank.gate_enable`` to ``u_crossbar.tail_data[566]``
+   * - csr
+     - +80.1
+     - ``gen_bank[6].u_bank.retire_reg`` to ``u_csr.retire_count[1]``
+   * - map
+     - +93.2
+     - ``u_map_lookup.slot_row[6]`` to ``u_map_lookup.access_addr[7]``
+
 Modes and resets
 ----------------
 

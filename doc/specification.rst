@@ -315,6 +315,14 @@ fills its half of the die across both bands and the channels, and the crossbar s
 the row (its flops' centre at (200, 72) um). The channels are 12.0 um wide, under 14 um, so their
 tap cells are placed by script.
 
+.. figure:: placement.png
+   :width: 600
+   :alt: Placement by unit: lanes, banks, crossbar, map lookup, report and register port in colour,
+         the memories, and each first-level clock gate marked and named
+
+   Placement of the r17 layout from the clock tree stage's DEF (``make doc/placement.png``). Each
+   unit has its own colour, and each first-level clock gate is marked and named.
+
 Timing budget
 -------------
 

@@ -1,0 +1,211 @@
+Releases
+========
+
+A release of the scrub engine is one commit from which both revisions build, A0 and the metal-only
+B0, each from a clean checkout to GDS, sign-off and the hand-off views. No release so far is signed
+off, since the sign-off command's mutant check stops in Verilator on this design in every release
+run. Every figure below names its run, and ``runs/runs.csv`` gives each run's commit and stage.
+
+Release 1.2
+-----------
+
+The runs of release 1.2 are listed here when they are made.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit f2e56d1, for A0 and B0. Neither revision is signed off. It keeps 1.0's RTL,
+testbench and function and changes the layout flow where 1.0's layout lost margin (r17). The chains
+group each band's flops by clock net, the first-level clock gates stand at the centre of the
+registers they clock, the report's output stage sits beside its pins, and the port buffers survive
+repair. The routed ECO takes out delay cells that the extracted wires do not need and gives
+input-port paths 5 ps more hold margin. B0 is cut again on the new A0 by the same ECO script, whose
+reroute now holds the clock wires fixed.
+
+The layout flow of f2e56d1 is that of 9414162. The commits between change only the README, the
+integration notes, the run records, ``runs/signoff.csv`` and the reasons of the pending rows, and
+both commits build the same final DEFs (A0 83d9aff2..., B0 81403b7d...). These runs were made from
+clean checkouts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 44 36
+
+   * - Run
+     - Commit
+     - Call
+     - Result
+   * - r18
+     - 9414162
+     - ``make signoff`` (A0)
+     - SIGNOFF OPEN, 28 checks passed, the mutant check open. Own checks 12 of 12 passed.
+   * - r19
+     - 9414162
+     - ``make signoff-b0`` (B0)
+     - SIGNOFF OPEN, 29 checks passed (frozen 7 of 7, faults 16 of 16), the mutant check open.
+       Own checks 11 of 11 passed, the B0 equivalence proof and the comparison of the layers
+       below M1 with A0's GDS among them.
+   * - r20
+     - f2e56d1
+     - ``make signoff SIGNOFF_ARGS=--release``, which runs
+       ``signoff run signoff/scrub_engine.toml --release`` and then the own checks
+     - SIGNOFF FAIL, 29 passed, failed: mutants. Own checks 12 of 12 passed.
+   * - r21
+     - f2e56d1
+     - ``make signoff-b0 SIGNOFF_ARGS=--release``, with
+       ``signoff run signoff/scrub_engine_b0.toml --release``
+     - SIGNOFF FAIL, 30 passed, failed: mutants. Own checks 11 of 11 passed.
+
+``make views`` and ``make views-b0`` in the checkouts of r20 and r21 built the hand-off views of
+both revisions and passed their check.
+
+The mutant check fails inside the command, because its mutant build stops in Verilator on this
+design (the ``tool:`` rows in ``signoff/pending``). Under the release bars an open item fails, so
+the check gives FAIL there and OPEN in the plain make calls. Planted faults stand in, 13 of 13 for
+A0 and 16 of 16 for B0. The release runs' ``record`` check compared their figures with
+``runs/signoff.csv`` (21 of 21 passed for each revision), and every figure of r20 and r21 equals
+r18's and r19's.
+
+To build release 1.1, check out f2e56d1 in a clean clone and run ``make signoff``,
+``make signoff-b0``, ``make views`` and ``make views-b0``, with ``SIGNOFF_ARGS=--release`` for the
+release runs.
+
+Against release 1.0
+~~~~~~~~~~~~~~~~~~~
+
+The figures come from the clean-checkout runs. The flow's extraction and the delay cells are r17's,
+whose final DEFs of A0 and B0 have the same checksums as those of r18 to r21, and the insertion
+delays are those of the views of r20 and r21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 16 16 16
+
+   * - Target
+     - Limit or 1.1 target
+     - 1.0 A0 (r15)
+     - 1.1 A0 (r18, r20)
+     - 1.1 B0 (r19, r21)
+   * - Sign-off setup at SS
+     - at least +10 ps
+     - +0.155 ps
+     - +16.8 ps
+     - +16.8 ps
+   * - Sign-off hold at FF
+     - at least +5 ps
+     - +6.4 ps
+     - +6.1 ps
+     - +6.1 ps
+   * - Flow's extraction, setup and hold
+     - not negative
+     - -0.005, +10.0 ps
+     - +12.0, +9.9 ps
+     - A0's, rerouted nets only
+   * - Delay cells
+     - at most 3,800
+     - 7,586
+     - 4,140 (missed)
+     - A0's
+   * - Core skew at SS
+     - 60 ps
+     - 47.1 ps
+     - 48.4 ps
+     - 48.4 ps
+   * - Clock-pin slew
+     - 60 ps
+     - 55.75 ps
+     - 58.53 ps
+     - 58.53 ps
+   * - Idle power
+     - 15%
+     - 5.60%
+     - 5.17%
+     - 5.17% with the B0 bench
+   * - SLVT share
+     - 35%
+     - 5.10%
+     - 6.91%
+     - 6.91%
+   * - Static IR drop, VDD and VSS
+     - 3% each
+     - 1.19%, 2.36%
+     - 1.20%, 2.09%
+     - 1.20%, 2.09%
+   * - Spares
+     - 2%, a set in every square
+     - 3.04%, 111 of 111
+     - 3.05%, 110 of 110
+     - 11 taken, 3.04% left, 110 of 110
+   * - Router violations
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Insertion delay of ``clk_core``, SS and FF
+     - reported
+     - 409.2, 248.3 ps
+     - 383.8, 229.4 ps
+     - 383.9, 229.4 ps
+
+The delay-cell target is missed after three attempts at the lane inputs, which keep two cells each
+(2,179 of them). The derates on both clock paths, the uncertainty and the register's hold time come
+to about 50 ps with the margin, more than the largest delay cell gives (r17). Scan paths keep 644
+delay cells, of which 277 join two leaves of one gate. Ordering each gate's flops by clock leaf
+after the tree is built was not tried.
+
+Sign-off hold at FF is 0.3 ps below 1.0's. Both worst ends are array data of bank 4
+(``write_p[90]`` to ``u_sig_p``'s ``wd_in[90]`` in 1.1), where the flow's extraction, which repairs
+every end to 9.9 ps or more at FF, reads at least 3.8 ps more than sign-off. The 5 ps target holds.
+Input-port paths read up to 10 ps lower at sign-off, since the flow picks one port reference over
+both corners where sign-off picks one for each. The ECO therefore gives them 5 ps more margin (r17).
+
+Skew, clock-pin slew and the SLVT share are a little above 1.0's, within their limits. The tree now
+balances gated branches that start at the units, and repair closed the longer paths of the new
+placement with more SLVT cells.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit e36d762, for A0 and B0. Neither revision is signed off. These runs were made
+from a clean checkout of that commit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - Run
+     - Call
+     - Result
+   * - r15
+     - ``make signoff`` (A0)
+     - SIGNOFF OPEN, 28 checks passed, the mutant check open. Own checks 12 of 12 passed.
+   * - r16
+     - ``make signoff-b0`` (B0)
+     - SIGNOFF OPEN, 29 checks passed (the frozen check among them), the mutant check open. Own
+       checks 11 of 11 passed, the comparison of the layers below M1 with A0's GDS among them.
+   * - r15
+     - ``signoff run signoff/scrub_engine.toml --release``
+     - SIGNOFF FAIL, 29 passed, failed: mutants
+   * - r16
+     - ``signoff run signoff/scrub_engine_b0.toml --release``
+     - SIGNOFF FAIL, 30 passed, failed: mutants
+
+``make views`` and ``make views-b0`` built the hand-off views of both revisions and passed their
+check.
+
+The mutant check fails inside the command for the same reason as in 1.1, so it gives FAIL under the
+release bars and OPEN in the make calls. Planted faults stand in (13 of 13 for A0, 16 of 16 for
+B0). 1.0's README figures were compared with these runs, line by line, in the records r15 and r16.
+
+Release 1.0 builds from its own commit. Check out e36d762 in a clean clone and run the same make
+targets as for 1.1. Its README and run records describe its layout.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 446a01d with the die outline of 380.052 x 184.680 um (70,188 um2), the
+core 2.16 um inside it, and a starting utilization of 63.0% (cells and arrays over the core, at the
+floorplan). It changed once after that, at 30cca2e. The register port's request is also dropped by
+the core reset, because the four-state run of the final netlist found a power-up request reaching
+the core (r12, and the verification plan, Four-state simulation). B0 is a patch of that RTL under
+the define ``SCRUB_B0`` (``eco/b0_rtl.patch``), which ``make rtl-b0`` applies to a copy.
