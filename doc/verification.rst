@@ -21,6 +21,12 @@ A few outcomes depend on timing that the ports do not show. The model keeps each
 side by side, with its own lane contexts, drop counters and bank entries, and drops those that a
 report or a read of ``RETIRED``, ``LANE_DROPS`` or ``STATUS`` rules out:
 
+* Updates of different lanes for one entry reach the bank in an order that the crossbar chooses.
+  The model takes every such order for updates whose sectors closed less than 64 cycles apart
+  (``ORDER_WINDOW``), keeps the updates of each lane in their close order, and holds the close
+  order beyond the window. Where the tags differ, this decides which update opens a free entry and
+  which collides, and whether an update near the tenth member collides with the entry or opens a
+  new one.
 * Two members of one entry that close close together may be merged at the bank, so an eleventh
   member gives either a count error or a retirement followed by a new entry.
 * A colliding update may join the collision of its tag just before it at the same entry, unless an
@@ -37,15 +43,40 @@ report or a read of ``RETIRED``, ``LANE_DROPS`` or ``STATUS`` rules out:
   optional, and the counters are written to zero before they are checked again.
 * A core reset withdraws reports that have not left yet, so the model stops requiring them.
 
+For the order of arrival, the model keeps with each entry of each outcome the updates of the last
+64 cycles in the order in which the bank took them, each with the entry as it found it, its change
+to ``RETIRED`` and the reports it made. A new update is applied behind them, and in a copy also
+ahead of each trailing run of other lanes' updates, never ahead of one of its own lane. For a copy
+the model takes back what the overtaken updates did, applies the new update and replays them, with
+the merges at every step. A copy whose replayed updates no longer make a report of theirs that has
+already left the port is dropped, and so is any outcome that a later report or a read of
+``RETIRED``, ``LANE_DROPS`` or ``STATUS`` rules out. Two updates that both open the entry, a
+collision that changes the entry, a merge of different tags and a retirement that loses the update
+behind it are given by no order, so such reports fail the run. Outcomes that end in the same state
+are kept once, and more than 64 outcomes at a time fail the run.
+
+The model approximates in three places:
+
+* A read or write of ``RETIRED``, a flush, a clear, a core reset and the walk freeing an entry fix
+  the order of every update before them. Where the runs send updates of other tags from two lanes,
+  ``RETIRED`` is read only after the lanes and the report port have been quiet for 200 cycles, so
+  this takes no order away there.
+* When two orders end in the same state, only the first is kept, so a third tag that arrives within
+  the window is placed only against that order. Moving an update ahead of a run of its own tag that
+  neither opened nor freed the entry is not tried, since the sums and counts are the same.
+* The touch and close times that the walk and the merges use are the latest close among the updates
+  applied, in every order.
+
 Where the interface leaves a choice open, the model takes one reading and the testbench avoids the
 other case:
 
 * The entry kept by a context belongs to one drive and one row. At fewer than four lanes two drives
   share a context, and a drive change asks the map again like a row change.
-* An update of another tag from a different lane is never sent within 64 cycles after an entry was
-  opened or retired, because the order of the two at the bank is free and the model applies them in
-  the order in which they closed. The model flags such a stimulus, and the run fails. Updates of one
-  lane are not limited, since they reach the bank in order.
+* Two whole stripe-sectors of different tags never share an entry within one batch of the random
+  runs. Their twenty updates could meet the bank in more orders, and their collisions merge in more
+  groupings, than the model keeps apart. A second tag comes to an entry as a single update instead.
+  Updates of other tags more than 64 cycles apart are taken in close order, and no run has shown
+  another order there.
 
 Testbench
 ---------
@@ -160,8 +191,12 @@ review document, by number.
      - Resets from a random start state
    * - ``random +seed=1``, ``random +seed=2``
      - Random layouts, complete and partial stripe-sectors with random damage, random gaps,
-       both source kinds and random ``rpt_ready``, with flushes and register checks.
-     - General
+       both source kinds and random ``rpt_ready``, with flushes and register checks. In four of the
+       24 stripe-sectors of each round, one of the sent members is sent again in the next period,
+       which meets the entry with another tag. It shares its context with that member and closes
+       after it, so it meets the entry near the member's own update, at times within 64 cycles of
+       members of other lanes.
+     - General; updates of another tag from another lane in random layouts
    * - ``contention``
      - Beats of drives 48 to 63 between the beats of served sectors on both lanes, about a quarter
        of all beats. Colliding updates of one tag back to back at an open entry, once behind an
@@ -172,17 +207,128 @@ review document, by number.
        it with eleven lookups of lower contexts around it (busy up to 25 and 23 cycles on the two
        lanes). ``LANE_DROPS`` is read after each offset. The run failed on copies of the RTL that
        served drives 48 to 63 on lane 1, reported every collision with a count of one, or did not
-       count as busy a beat 0 decided in the cycle in which the reply arrived.
+       count as busy a beat 0 decided in the cycle in which the reply arrived. Then the race
+       trials (below).
      - Requests that meet on one resource: foreign drives beside served ones, merged collisions,
-       beat 0 against a lookup reply in flight
+       beat 0 against a lookup reply in flight, updates of other tags from two lanes at one entry
+
+Race trials
+~~~~~~~~~~~
+
+The ``contention`` run ends with four batches of 129 trials. In each trial a reference update on
+one lane and an update of another tag on the other lane meet at one entry. The other update is
+member 4 or 9 of the same stripe and sector in the next period, so it hashes to the same entry
+with another tag. Its last beat transfers at an offset from 64 cycles before to 64 cycles after
+the reference's last beat, one trial per offset and each trial on its own entry. The testbench
+measures the offset from the two transfer cycles and fails a trial that missed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Case
+     - Trial
+   * - Opening
+     - The entry is free and the reference is its first update. One of the two opens the entry and
+       the other collides, which the collision report's period shows.
+   * - Tenth member
+     - Nine members of the reference's stripe-sector have opened the entry, and the reference is
+       the tenth. If the other update comes first it collides, and otherwise the tenth member
+       retires the entry and the other update opens a new one. ``RETIRED`` counts one either way.
+
+Each case runs with the reference on lane 0 and then on lane 1. Before a batch every context that
+the trials use has looked its row up, so no update waits for the map. Reports and ``RETIRED`` are
+checked against the model after every trial, and a flush ends each batch. One ``race:`` line per
+batch gives the outcome at each offset, ``r`` where the reference met the entry first and ``o``
+where the other update did.
+
+On A0 and on B0 every batch hit all 129 offsets and gave the same outcomes. The later of two
+updates whose last beats transfer in the same cycle, or one cycle apart, met the entry first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Case
+     - Reference lane
+     - Other update first
+     - Reference first
+   * - Opening
+     - 0
+     - -64 to +1
+     - +2 to +64
+   * - Opening
+     - 1
+     - -64 to +1
+     - +2 to +64
+   * - Tenth member
+     - 0
+     - -64 to +1
+     - +2 to +64
+   * - Tenth member
+     - 1
+     - -64 to +1
+     - +2 to +64
+
+In the random runs each seed sends 24 single updates of another tag, four per round. Of these
+updates and the members they meet, 10 in seed 1 and 6 in seed 2 closed within 64 cycles after an
+update of another tag on another lane at the same entry, so the model tried both orders.
+
+Some races are still not sent. Apart from the ``queue`` run's colliding updates, whose outcome is
+the same in every order, no run sends three or more tags to one entry within 64 cycles. No race
+for a free or nearly full entry is sent while ``rpt_ready`` is held low and the banks have stopped,
+or within 64 cycles of a flush, a clear, a core reset or a walk visit. The trials use lanes 0 and
+1, and lanes 2 and 3 meet the case only in the random runs.
+
+Planted faults of the race trials
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three planted faults in the bank show only with this traffic. Each is a patch under
+``tests/faults`` and, for B0, under ``tests/faults_b0``, and both sign-off configurations list it
+under ``[[fault]]``. With the testbench of release 1.1 the command's ``faults`` check found none of
+the three (A0 13 of 16 and B0 16 of 19 caught, each of the three with every run passing), and with
+the race trials it catches all of them (run r22).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Fault
+     - What it does
+     - Caught by
+   * - ``bank_open_conflict``
+     - An update of another tag does not wait for the read of its entry when that read finds the
+       entry free. It reads the entry before the update ahead of it has opened it, opens it too
+       and overwrites the tag, so no collision is reported.
+     - ``contention``, opening trials at offsets -2 to +2, where the two updates meet the bank
+       close together (the collision report never came)
+   * - ``bank_retire_on_count``
+     - The bank retires an entry when the counts of the entry and of an update add up to ten,
+       without the tag match. A colliding update then frees an entry that holds nine members.
+     - ``contention``, tenth-member trials where the other update came first, and
+       ``random +seed=1``
+   * - ``bank_nine_any_tag``
+     - An entry that holds nine members is taken as open by an update of any tag, which completes
+       it and retires it under its own tag.
+     - ``contention``, tenth-member trials where the other update came first, and
+       ``random +seed=1``
+
+Two other faults were tried first and left out, because the ``queue`` run of release 1.1 already
+caught them. It collides updates of both lanes, in many periods, with an entry that holds one
+member. One fault took an entry holding one member as open for any tag, and the other offered a
+bank the tag of the last lane whose head was for the same bank and address. We found no crossbar
+fault that only the race trials show, since the crossbar never sees an entry's state, and the
+``queue`` run already brings both lanes' heads with one address and different tags to one bank.
+
 
 Coverage
 --------
 
-The sign-off command's coverage check runs the test plan on the RTL. With coverage at commit 4e27c60
-plus the working-tree bench change (build/h_func), it measured 100% of lines (870 of 870) and 99.7%
-of branches (330 of 331). The branch not taken is the test-mode side of the reset synchronizer's
-output select in ``rtl/reset_sync.v``, since every run keeps ``scan_mode`` low.
+The sign-off command's coverage check runs the test plan on the RTL. We measured it with
+``signoff run signoff/scrub_engine.toml --only coverage`` on the bench and model of the race trials
+above: 100% of lines (870 of 870) and 99.7% of branches (330 of 331). The branch not taken is the
+test-mode side of the reset synchronizer's output select in ``rtl/reset_sync.v``, since every run
+keeps ``scan_mode`` low.
 
 Four-state simulation
 ---------------------
@@ -350,7 +496,10 @@ These are the figures of ``signoff run signoff/scrub_engine_b0.toml --only desig
    * - ``lane_gbps``
      - 89.64 (4,992 beats in 4,992 cycles on each lane)
    * - Coverage
-     - 100% of lines (875 of 875), 99.7% of branches (332 of 333, the same branch as in A0)
+     - 100% of lines (875 of 875), 99.7% of branches (332 of 333, the same branch as in A0),
+       measured with the race trials
+   * - Race trials
+     - all 129 offsets hit in each of the four batches, with the same outcomes as on A0
    * - Write and set in one cycle
      - bit 0 and bit 5 first survive with the tenth member 61 cycles after the edge
    * - Core reset over the report

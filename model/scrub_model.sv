@@ -163,9 +163,13 @@ package scrub_model;
     longint time_closed;
   } update_t;
 
+  // A report that an outcome still expects. A bank update's report names its slot and the update
+  // that made it, so that the update can be taken back when another lane's update moves ahead of it.
   typedef struct {
     bit [63:0] word;
     longint made;
+    int slot;
+    longint serial;
   } expected_t;
 
   typedef struct {
@@ -175,8 +179,6 @@ package scrub_model;
     sig_t q;
     longint touched;            // last update that counted
     longint touched_late;       // also counting collisions, which may or may not touch
-    longint opened;
-    int opened_lane;
     // last close of this slot, for updates that may merge into it
     bit closed_valid;
     bit [22:0] closed_tag;
@@ -187,7 +189,6 @@ package scrub_model;
     bit [63:0] closed_report;
     bit closed_reported;
     bit closed_retired;
-    int closed_lane;
     // last collision at this slot, for colliding updates of its tag that may join it
     bit collided_valid;
     bit [22:0] collided_tag;
@@ -199,6 +200,413 @@ package scrub_model;
 
   // Order of updates across lanes and merges are free within this many cycles
   localparam longint ORDER_WINDOW = 64;
+
+  function automatic longint max_time(longint a, longint b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // fingerprints of outcomes
+  function automatic bit [63:0] scramble(bit [63:0] value);
+    value = (value ^ (value >> 31)) * 64'h7FB5D329728EA185;
+    value = (value ^ (value >> 27)) * 64'h81DADEF4BC2DD44D;
+    return value ^ (value >> 33);
+  endfunction
+
+  function automatic void absorb(inout bit [63:0] print, input bit [63:0] value);
+    print = scramble(print ^ value) + 64'h9E3779B97F4A7C15;
+  endfunction
+
+  // An update as its bank applied it, with the entry before it and what it changed elsewhere.
+  // Records never change once made, so outcomes share them.
+  class applied_update;
+    update_t update;
+    longint serial;
+    entry_t prior;
+    int retired_change;
+    expected_t taken [$];
+  endclass
+
+  // Recent updates of one entry in the order of one outcome, and their reports that have left
+  class slot_log;
+    applied_update items [$];
+    expected_t gone [$];
+
+    function slot_log copy();
+      slot_log other;
+      other = new();
+      other.items = items;
+      other.gone = gone;
+      return other;
+    endfunction
+
+    function bit holds(longint serial);
+      foreach (items[i])
+        if (items[i].serial == serial)
+          return 1;
+      return 0;
+    endfunction
+  endclass
+
+  // One entry in one order of arrival: its state, its reports still expected, its recent updates
+  // and the change to RETIRED since the outcome was last installed
+  class slot_trace;
+    int slot;
+    entry_t state;
+    expected_t pending [$];
+    expected_t gone [$];
+    applied_update history [$];
+    int retired_change;
+    expected_t step_taken [$];
+    longint walk_lo;
+    longint walk_hi;
+    longint walk_since;
+
+    function slot_trace copy();
+      slot_trace other;
+      other = new();
+      other.slot = slot;
+      other.state = state;
+      other.pending = pending;
+      other.gone = gone;
+      other.history = history;
+      other.retired_change = retired_change;
+      other.step_taken = step_taken;
+      other.walk_lo = walk_lo;
+      other.walk_hi = walk_hi;
+      other.walk_since = walk_since;
+      return other;
+    endfunction
+
+    function void expect_report(bit [63:0] word, longint now, longint serial);
+      expected_t item;
+      item.word = word;
+      item.made = now;
+      item.slot = slot;
+      item.serial = serial;
+      pending.push_back(item);
+    endfunction
+
+    // A merge takes back the report of the update that it joins, which must not have left yet
+    function bit take(bit [63:0] word);
+      foreach (pending[i])
+        if (pending[i].word == word) begin
+          step_taken.push_back(pending[i]);
+          pending.delete(i);
+          return 1;
+        end
+      return 0;
+    endfunction
+
+    function void record_close(longint now, bit [63:0] word, bit reported, bit counted);
+      state.closed_valid = 1;
+      state.closed_tag = state.tag;
+      state.closed_time = now;
+      state.closed_count = state.count;
+      state.closed_p = state.p;
+      state.closed_q = state.q;
+      state.closed_report = word;
+      state.closed_reported = reported;
+      state.closed_retired = counted;
+    endfunction
+
+    // Close an entry whose count reached ten or more
+    function void close_full(longint now, longint serial);
+      ident_t id;
+      bit p_bad;
+      bit q_bad;
+      bit [63:0] word;
+      int count;
+      id = unhash(slot / WORDS, slot % WORDS, state.tag);
+      p_bad = |state.p;
+      q_bad = |state.q;
+      count = state.count;
+      if (count == 10) begin
+        retired_change++;
+        word = report_word(KIND_MISMATCH, p_bad, q_bad, 4'd10, id);
+        if (p_bad || q_bad)
+          expect_report(word, now, serial);
+        record_close(now, word, p_bad || q_bad, 1);
+      end else begin
+        word = report_word(KIND_COUNT, p_bad, q_bad, count[3:0], id);
+        expect_report(word, now, serial);
+        record_close(now, word, 1, 0);
+      end
+      state.count = 0;
+    endfunction
+
+    function bit may_merge(update_t update);
+      return state.count == 0 && state.closed_valid && state.closed_tag == hash_tag(update.id) &&
+             update.time_closed - state.closed_time < ORDER_WINDOW;
+    endfunction
+
+    // The merged alternative: the update joins the entry that just closed
+    function bit apply_merged(update_t update, longint serial);
+      bit [63:0] word;
+      int count;
+      sig_t p;
+      sig_t q;
+      if (state.closed_reported && !take(state.closed_report))
+        return 0;
+      if (state.closed_retired)
+        retired_change--;
+      count = state.closed_count + 1;
+      p = state.closed_p ^ update.p;
+      q = state.closed_q ^ update.q;
+      word = report_word(KIND_COUNT, |p, |q, count[3:0], update.id);
+      expect_report(word, update.time_closed, serial);
+      state.closed_count = count;
+      state.closed_p = p;
+      state.closed_q = q;
+      state.closed_report = word;
+      state.closed_reported = 1;
+      state.closed_retired = 0;
+      state.closed_time = max_time(state.closed_time, update.time_closed);
+      return 1;
+    endfunction
+
+    // A colliding update may also have joined the collision before it. It can only have waited in
+    // the bank's issue stage with it when no update of its own lane came between.
+    function bit may_merge_collision(update_t update);
+      return state.count != 0 && state.tag != hash_tag(update.id) && state.collided_valid &&
+             state.collided_tag == hash_tag(update.id) && state.collided_count < 15 &&
+             !state.updated_since[update.lane] &&
+             update.time_closed - state.collided_time < ORDER_WINDOW;
+    endfunction
+
+    // The merged alternative: one collision report counts both
+    function bit apply_merged_collision(update_t update, longint serial);
+      bit [63:0] word;
+      int count;
+      if (!take(state.collided_report))
+        return 0;
+      count = state.collided_count + 1;
+      word = report_word(KIND_COLLISION, 1'b0, 1'b0, count[3:0], update.id);
+      expect_report(word, update.time_closed, serial);
+      state.collided_count = count;
+      state.collided_report = word;
+      state.collided_time = max_time(state.collided_time, update.time_closed);
+      state.touched_late = max_time(state.touched_late, update.time_closed);
+      return 1;
+    endfunction
+
+    // Outcome of the update when it meets the entry as it is, with a message when the stimulus
+    // leaves the model behind
+    function string apply(update_t update, longint serial);
+      bit [22:0] tag;
+      tag = hash_tag(update.id);
+
+      if (state.count != 0 && walk_hi > 0) begin
+        longint age_lo;
+        longint age_hi;
+        age_lo = update.time_closed - max_time(state.touched_late, walk_since);
+        age_hi = update.time_closed - max_time(state.touched, walk_since);
+        if (age_hi >= walk_lo && age_lo <= walk_hi)
+          return $sformatf("update to bank %0d word %0d meets the ageing walk's window", slot / WORDS,
+                           slot % WORDS);
+      end
+
+      if (state.count == 0) begin
+        state.updated_since[update.lane] = 1;
+        state.count = 1;
+        state.tag = tag;
+        state.p = update.p;
+        state.q = update.q;
+        state.touched = max_time(state.touched, update.time_closed);
+        state.touched_late = max_time(state.touched_late, update.time_closed);
+        return "";
+      end
+
+      if (state.tag == tag) begin
+        state.updated_since[update.lane] = 1;
+        state.count++;
+        state.p ^= update.p;
+        state.q ^= update.q;
+        state.touched = max_time(state.touched, update.time_closed);
+        state.touched_late = max_time(state.touched_late, update.time_closed);
+        if (state.count >= 10)
+          close_full(update.time_closed, serial);
+        return "";
+      end
+
+      state.touched_late = max_time(state.touched_late, update.time_closed);
+      state.collided_valid = 1;
+      state.collided_tag = tag;
+      state.collided_time = update.time_closed;
+      state.collided_count = 1;
+      state.collided_report = report_word(KIND_COLLISION, 1'b0, 1'b0, 4'd1, update.id);
+      state.updated_since = '0;
+      expect_report(state.collided_report, update.time_closed, serial);
+      return "";
+    endfunction
+
+    function void log(update_t update, longint serial, entry_t prior, int retired_before);
+      applied_update record;
+      record = new();
+      record.update = update;
+      record.serial = serial;
+      record.prior = prior;
+      record.retired_change = retired_change - retired_before;
+      record.taken = step_taken;
+      history.push_back(record);
+    endfunction
+
+    // The update met as it is, then the merges that the bank may make instead, each as its own trace
+    function string step(update_t update, longint serial, ref slot_trace outcomes [$]);
+      slot_trace merged [$];
+      entry_t prior;
+      int retired_before;
+      string problem;
+      prior = state;
+      retired_before = retired_change;
+      step_taken.delete();
+      if (may_merge(update)) begin
+        slot_trace other;
+        other = copy();
+        if (other.apply_merged(update, serial)) begin
+          other.log(update, serial, prior, retired_before);
+          merged.push_back(other);
+        end
+      end
+      if (may_merge_collision(update)) begin
+        slot_trace other;
+        other = copy();
+        if (other.apply_merged_collision(update, serial)) begin
+          other.log(update, serial, prior, retired_before);
+          merged.push_back(other);
+        end
+      end
+      problem = apply(update, serial);
+      log(update, serial, prior, retired_before);
+      outcomes.push_back(this);
+      foreach (merged[i])
+        outcomes.push_back(merged[i]);
+      return problem;
+    endfunction
+
+    // Moving the update ahead of a run of updates of its own tag changes nothing unless one of
+    // them opened the entry or the run ends with it freed
+    function bit order_matters(update_t update, int first);
+      if (state.count == 0)
+        return 1;
+      for (int j = first; j < history.size(); j++)
+        if (history[j].prior.count == 0 || hash_tag(history[j].update.id) != hash_tag(update.id))
+          return 1;
+      return 0;
+    endfunction
+
+    // Every outcome of the update, in close order and ahead of each trailing run of other lanes'
+    // updates that closed less than ORDER_WINDOW cycles before it
+    function string arrive(update_t update, longint serial, ref slot_trace outcomes [$], output int reordered);
+      slot_trace first;
+      string problem;
+      reordered = 0;
+      while (history.size() > 0 && update.time_closed - history[0].update.time_closed >= ORDER_WINDOW) begin
+        for (int i = gone.size() - 1; i >= 0; i--)
+          if (gone[i].serial == history[0].serial)
+            gone.delete(i);
+        void'(history.pop_front());
+      end
+      first = copy();
+      problem = first.step(update, serial, outcomes);
+      for (int k = history.size() - 1; k >= 0; k--) begin
+        if (history[k].update.lane == update.lane ||
+            update.time_closed - history[k].update.time_closed >= ORDER_WINDOW)
+          break;
+        if (hash_tag(history[k].update.id) != hash_tag(update.id))
+          reordered++;
+        if (order_matters(update, k))
+          replay(update, serial, k, outcomes);
+      end
+      return problem;
+    endfunction
+
+    // The update placed ahead of history[first:$]: take back what those updates did, apply the
+    // update and then them again, with the merges at every step. An outcome survives only if the
+    // moved updates still make every report of theirs that has left the port.
+    function void replay(update_t update, longint serial, int first, ref slot_trace outcomes [$]);
+      slot_trace start;
+      slot_trace current [$];
+      slot_trace next [$];
+      bit moved [longint];
+      expected_t left [$];
+      start = copy();
+      for (int j = history.size() - 1; j >= first; j--) begin
+        start.retired_change -= history[j].retired_change;
+        foreach (history[j].taken[i])
+          start.pending.push_back(history[j].taken[i]);
+        moved[history[j].serial] = 1;
+      end
+      for (int i = start.pending.size() - 1; i >= 0; i--)
+        if (moved.exists(start.pending[i].serial))
+          start.pending.delete(i);
+      for (int i = start.gone.size() - 1; i >= 0; i--)
+        if (moved.exists(start.gone[i].serial)) begin
+          left.push_back(start.gone[i]);
+          start.gone.delete(i);
+        end
+      moved[serial] = 1;
+      start.state = history[first].prior;
+      start.history.delete();
+      for (int j = 0; j < first; j++)
+        start.history.push_back(history[j]);
+
+      current.push_back(start);
+      for (int j = first - 1; j < history.size(); j++) begin
+        next.delete();
+        foreach (current[i])
+          if (j < first)
+            void'(current[i].step(update, serial, next));
+          else
+            void'(current[i].step(history[j].update, history[j].serial, next));
+        current = next;
+      end
+
+      foreach (current[i])
+        if (current[i].match_gone(left, moved))
+          outcomes.push_back(current[i]);
+    endfunction
+
+    function bit match_gone(expected_t left [$], bit moved [longint]);
+      foreach (left[j]) begin
+        bit found;
+        found = 0;
+        foreach (pending[i])
+          if (!found && pending[i].word == left[j].word && moved.exists(pending[i].serial)) begin
+            gone.push_back(pending[i]);
+            pending.delete(i);
+            found = 1;
+          end
+        if (!found)
+          return 0;
+      end
+      return 1;
+    endfunction
+
+    // Outcomes with the same entry and reports are one, whatever the order that gave them
+    function string key();
+      string text;
+      bit [63:0] words [$];
+      text = $sformatf("%0d %h %h %h %0d %h %0d %h %h %h %0d %0d %0d %h %0d %h %h %0d",
+                       state.count, state.tag, state.p, state.q, state.closed_valid, state.closed_tag,
+                       state.closed_count, state.closed_p, state.closed_q, state.closed_report,
+                       state.closed_reported, state.closed_retired, state.collided_valid,
+                       state.collided_tag, state.collided_count, state.collided_report,
+                       state.updated_since, retired_change);
+      foreach (pending[i])
+        words.push_back(pending[i].word);
+      words.sort();
+      foreach (words[i])
+        text = {text, $sformatf(" %h", words[i])};
+      words.delete();
+      foreach (gone[i])
+        words.push_back(gone[i].word);
+      words.sort();
+      text = {text, " /"};
+      foreach (words[i])
+        text = {text, $sformatf(" %h", words[i])};
+      return text;
+    endfunction
+  endclass
 
   // Context of one drive slot in a lane
   typedef struct {
@@ -229,6 +637,7 @@ package scrub_model;
   localparam int FIRST_EITHER = 3;
 
   // Lane contexts, bank state and expected reports of one possible outcome
+  // Lane contexts, bank state and expected reports of one possible outcome
   class bank_world;
     entry_t entry [BANKS][WORDS];
     bit open_slot [int];
@@ -239,6 +648,7 @@ package scrub_model;
     context_t context_state [MAX_LANES][CONTEXTS];
     int drops [MAX_LANES][4];
     bit drop_seen;
+    slot_log logs [int];
 
     function new();
       reset();
@@ -258,6 +668,7 @@ package scrub_model;
       foreach (drops[l, f])
         drops[l][f] = 0;
       drop_seen = 0;
+      logs.delete();
     endfunction
 
     function bank_world copy();
@@ -272,7 +683,14 @@ package scrub_model;
       other.context_state = context_state;
       other.drops = drops;
       other.drop_seen = drop_seen;
+      foreach (logs[slot])
+        other.logs[slot] = logs[slot].copy();
       return other;
+    endfunction
+
+    // A RETIRED read, a clear, a flush or the walk fixes the order of every update before it
+    function void seal();
+      logs.delete();
     endfunction
 
     function void count_drop(int lane, int field);
@@ -285,12 +703,16 @@ package scrub_model;
       expected_t item;
       item.word = word;
       item.made = now;
+      item.slot = -1;
+      item.serial = 0;
       required.push_back(item);
     endfunction
 
     function bit take(ref expected_t list [$], bit [63:0] word);
       foreach (list[i])
         if (list[i].word == word) begin
+          if (list[i].slot >= 0 && logs.exists(list[i].slot) && logs[list[i].slot].holds(list[i].serial))
+            logs[list[i].slot].gone.push_back(list[i]);
           list.delete(i);
           return 1;
         end
@@ -325,170 +747,124 @@ package scrub_model;
     function void free_slot(int bank, int address);
       entry[bank][address].count = 0;
       open_slot.delete(bank * WORDS + address);
+      logs.delete(bank * WORDS + address);
     endfunction
 
-    function void record_close(int bank, int address, longint now, bit [63:0] word, bit reported,
-                               bit counted);
-      entry[bank][address].closed_valid = 1;
-      entry[bank][address].closed_tag = entry[bank][address].tag;
-      entry[bank][address].closed_time = now;
-      entry[bank][address].closed_count = entry[bank][address].count;
-      entry[bank][address].closed_p = entry[bank][address].p;
-      entry[bank][address].closed_q = entry[bank][address].q;
-      entry[bank][address].closed_report = word;
-      entry[bank][address].closed_reported = reported;
-      entry[bank][address].closed_retired = counted;
-    endfunction
-
-    // Close an entry whose count reached ten or more
-    function void close_full(int bank, int address, longint now);
-      ident_t id;
-      bit p_bad;
-      bit q_bad;
-      bit [63:0] word;
-      int count;
-      id = unhash(bank[2:0], address[7:0], entry[bank][address].tag);
-      p_bad = |entry[bank][address].p;
-      q_bad = |entry[bank][address].q;
-      count = entry[bank][address].count;
-      if (count == 10) begin
-        retired++;
-        word = report_word(KIND_MISMATCH, p_bad, q_bad, 4'd10, id);
-        if (p_bad || q_bad)
-          expect_report(word, now);
-        record_close(bank, address, now, word, p_bad || q_bad, 1);
-      end else begin
-        word = report_word(KIND_COUNT, p_bad, q_bad, count[3:0], id);
-        expect_report(word, now);
-        record_close(bank, address, now, word, 1, 0);
+    // Worlds that reach the same state by different orders of arrival are kept once. The
+    // fingerprint covers everything that can differ between worlds, reports as multisets.
+    function bit [63:0] fingerprint();
+      bit [63:0] print;
+      bit [63:0] reports;
+      bit used [int];
+      print = 64'hCBF29CE484222325;
+      absorb(print, retired);
+      absorb(print, {retired_known, drop_seen});
+      foreach (drops[l, f])
+        absorb(print, drops[l][f]);
+      foreach (context_state[l, c]) begin
+        absorb(print, {context_state[l][c].open, 8'(context_state[l][c].expect_beat),
+                       8'(context_state[l][c].drive), context_state[l][c].chunk, context_state[l][c].sector});
+        absorb(print, context_state[l][c].signature[63:0]);
+        absorb(print, context_state[l][c].signature[127:64]);
+        absorb(print, {context_state[l][c].entry, context_state[l][c].kept_valid, 8'(context_state[l][c].kept_row),
+                       8'(context_state[l][c].kept_drive), context_state[l][c].kept_entry});
+        absorb(print, context_state[l][c].lookup_issued);
+        absorb(print, context_state[l][c].lookup_sent);
       end
-      free_slot(bank, address);
-    endfunction
-
-    // Returns 0, or 1 when the outcome also has a merged alternative that the caller forks
-    function bit may_merge(update_t update, int bank, int address);
-      return entry[bank][address].count == 0 && entry[bank][address].closed_valid &&
-             entry[bank][address].closed_tag == hash_tag(update.id) &&
-             update.time_closed - entry[bank][address].closed_time < ORDER_WINDOW;
-    endfunction
-
-    // The merged alternative: the update joins the entry that just closed
-    function bit apply_merged(update_t update, int bank, int address);
-      bit [63:0] word;
-      ident_t id;
-      int count;
-      sig_t p;
-      sig_t q;
-      if (entry[bank][address].closed_reported && !take(required, entry[bank][address].closed_report))
-        return 0;
-      if (entry[bank][address].closed_retired)
-        retired--;
-      count = entry[bank][address].closed_count + 1;
-      p = entry[bank][address].closed_p ^ update.p;
-      q = entry[bank][address].closed_q ^ update.q;
-      id = update.id;
-      word = report_word(KIND_COUNT, |p, |q, count[3:0], id);
-      expect_report(word, update.time_closed);
-      entry[bank][address].closed_count = count;
-      entry[bank][address].closed_p = p;
-      entry[bank][address].closed_q = q;
-      entry[bank][address].closed_report = word;
-      entry[bank][address].closed_reported = 1;
-      entry[bank][address].closed_retired = 0;
-      entry[bank][address].closed_time = update.time_closed;
-      return 1;
-    endfunction
-
-    // Returns 1 when a colliding update may also have joined the collision before it. It can only
-    // have waited in the bank's issue stage with it when no update of its own lane came between.
-    function bit may_merge_collision(update_t update, int bank, int address);
-      return entry[bank][address].count != 0 && entry[bank][address].tag != hash_tag(update.id) &&
-             entry[bank][address].collided_valid && entry[bank][address].collided_tag == hash_tag(update.id) &&
-             entry[bank][address].collided_count < 15 && !entry[bank][address].updated_since[update.lane] &&
-             update.time_closed - entry[bank][address].collided_time < ORDER_WINDOW;
-    endfunction
-
-    // The merged alternative: one collision report counts both
-    function bit apply_merged_collision(update_t update, int bank, int address);
-      bit [63:0] word;
-      int count;
-      if (!take(required, entry[bank][address].collided_report))
-        return 0;
-      count = entry[bank][address].collided_count + 1;
-      word = report_word(KIND_COLLISION, 1'b0, 1'b0, count[3:0], update.id);
-      expect_report(word, update.time_closed);
-      entry[bank][address].collided_count = count;
-      entry[bank][address].collided_report = word;
-      entry[bank][address].collided_time = update.time_closed;
-      entry[bank][address].touched_late = update.time_closed;
-      return 1;
-    endfunction
-
-    // Sequential outcome of one update, with a message when the stimulus leaves it open
-    function string apply(update_t update, longint walk_lo, longint walk_hi, longint walk_since);
-      int bank;
-      int address;
-      bit [22:0] tag;
-      bit [63:0] word;
-      bank = hash_bank(update.id);
-      address = hash_address(update.id);
-      tag = hash_tag(update.id);
-
-      if (entry[bank][address].count != 0 && walk_hi > 0) begin
-        longint age_lo;
-        longint age_hi;
-        age_lo = update.time_closed - max_time(entry[bank][address].touched_late, walk_since);
-        age_hi = update.time_closed - max_time(entry[bank][address].touched, walk_since);
-        if (age_hi >= walk_lo && age_lo <= walk_hi)
-          return $sformatf("update to bank %0d word %0d meets the ageing walk's window", bank, address);
+      reports = 0;
+      foreach (required[i])
+        reports += scramble(required[i].word);
+      absorb(print, reports);
+      reports = 0;
+      foreach (optional[i])
+        reports += scramble(optional[i].word ^ 64'h5A5A);
+      absorb(print, reports);
+      foreach (open_slot[slot])
+        used[slot] = 1;
+      foreach (logs[slot])
+        used[slot] = 1;
+      foreach (used[slot]) begin
+        entry_t item;
+        item = entry[slot / WORDS][slot % WORDS];
+        absorb(print, slot);
+        absorb(print, {8'(item.count), item.tag, item.closed_valid, item.closed_tag, 8'(item.closed_count)});
+        absorb(print, item.p[63:0] ^ scramble(item.p[127:64]));
+        absorb(print, item.q[63:0] ^ scramble(item.q[127:64]));
+        absorb(print, item.closed_p[63:0] ^ scramble(item.closed_p[127:64]));
+        absorb(print, item.closed_q[63:0] ^ scramble(item.closed_q[127:64]));
+        absorb(print, item.closed_report);
+        absorb(print, {item.closed_reported, item.closed_retired, item.collided_valid, item.collided_tag,
+                       8'(item.collided_count), item.updated_since});
+        absorb(print, item.collided_report);
       end
+      return print;
+    endfunction
 
-      // Updates of one lane reach the bank in order, so only another lane's update can race
-      if (entry[bank][address].count == 0) begin
-        if (entry[bank][address].closed_valid && entry[bank][address].closed_tag != tag &&
-            entry[bank][address].closed_lane != update.lane &&
-            update.time_closed - entry[bank][address].closed_time < ORDER_WINDOW)
-          return $sformatf("update to bank %0d word %0d races the close of another tag", bank, address);
-        entry[bank][address].updated_since[update.lane] = 1;
-        entry[bank][address].count = 1;
-        entry[bank][address].tag = tag;
-        entry[bank][address].p = update.p;
-        entry[bank][address].q = update.q;
-        entry[bank][address].touched = update.time_closed;
-        entry[bank][address].touched_late = update.time_closed;
-        entry[bank][address].opened = update.time_closed;
-        entry[bank][address].opened_lane = update.lane;
-        open_slot[bank * WORDS + address] = 1;
-        return "";
+    // Put one outcome of an entry into this world
+    function void install(slot_trace trace);
+      slot_log log;
+      entry[trace.slot / WORDS][trace.slot % WORDS] = trace.state;
+      if (trace.state.count != 0)
+        open_slot[trace.slot] = 1;
+      else
+        open_slot.delete(trace.slot);
+      foreach (trace.pending[i])
+        required.push_back(trace.pending[i]);
+      retired += longint'(trace.retired_change);
+      if (trace.history.size() == 0) begin
+        logs.delete(trace.slot);
+        return;
       end
+      log = new();
+      log.items = trace.history;
+      log.gone = trace.gone;
+      logs[trace.slot] = log;
+    endfunction
 
-      if (entry[bank][address].tag == tag) begin
-        entry[bank][address].updated_since[update.lane] = 1;
-        entry[bank][address].count++;
-        entry[bank][address].p ^= update.p;
-        entry[bank][address].q ^= update.q;
-        entry[bank][address].touched = update.time_closed;
-        entry[bank][address].touched_late = update.time_closed;
-        if (entry[bank][address].count >= 10) begin
-          close_full(bank, address, update.time_closed);
-          entry[bank][address].closed_lane = update.lane;
+    // An update at its entry, in each order of arrival that the entry's recent updates allow. This
+    // world takes the first outcome and each other distinct one goes into a copy.
+    function string receive(update_t update, longint serial, longint walk_lo, longint walk_hi,
+                            longint walk_since, ref bank_world forks [$], output int reordered);
+      slot_trace trace;
+      slot_trace outcomes [$];
+      slot_trace distinct [$];
+      bit seen [string];
+      string problem;
+      trace = new();
+      trace.slot = hash_bank(update.id) * WORDS + hash_address(update.id);
+      trace.state = entry[trace.slot / WORDS][trace.slot % WORDS];
+      trace.retired_change = 0;
+      trace.walk_lo = walk_lo;
+      trace.walk_hi = walk_hi;
+      trace.walk_since = walk_since;
+      for (int i = required.size() - 1; i >= 0; i--)
+        if (required[i].slot == trace.slot) begin
+          trace.pending.push_front(required[i]);
+          required.delete(i);
         end
-        return "";
+      if (logs.exists(trace.slot)) begin
+        trace.history = logs[trace.slot].items;
+        trace.gone = logs[trace.slot].gone;
       end
 
-      if (entry[bank][address].opened_lane != update.lane &&
-          update.time_closed - entry[bank][address].opened < ORDER_WINDOW)
-        return $sformatf("colliding updates to bank %0d word %0d race each other", bank, address);
-      word = report_word(KIND_COLLISION, 1'b0, 1'b0, 4'd1, update.id);
-      expect_report(word, update.time_closed);
-      entry[bank][address].touched_late = update.time_closed;
-      entry[bank][address].collided_valid = 1;
-      entry[bank][address].collided_tag = tag;
-      entry[bank][address].collided_time = update.time_closed;
-      entry[bank][address].collided_count = 1;
-      entry[bank][address].collided_report = word;
-      entry[bank][address].updated_since = '0;
-      return "";
+      problem = trace.arrive(update, serial, outcomes, reordered);
+      foreach (outcomes[i]) begin
+        string text;
+        text = outcomes[i].key();
+        if (!seen.exists(text)) begin
+          seen[text] = 1;
+          distinct.push_back(outcomes[i]);
+        end
+      end
+
+      for (int i = 1; i < distinct.size(); i++) begin
+        bank_world other;
+        other = copy();
+        other.install(distinct[i]);
+        forks.push_back(other);
+      end
+      install(distinct[0]);
+      return problem;
     endfunction
 
     // Entries that the walk must have reported by now
@@ -527,6 +903,7 @@ package scrub_model;
         entry[bank][address].closed_valid = 0;
         free_slot(bank, address);
       end
+      seal();
     endfunction
 
     // A clear frees every entry, and what reached the banks shortly before it is uncertain
@@ -540,15 +917,12 @@ package scrub_model;
         for (int a = 0; a < WORDS; a++)
           entry[b][a] = '{default: 0};
       open_slot.delete();
+      seal();
       if (window > 0)
         retired_known = 0;
     endfunction
 
   endclass
-
-  function automatic longint max_time(longint a, longint b);
-    return (a > b) ? a : b;
-  endfunction
 
   class engine_model;
     int lanes;
@@ -569,6 +943,9 @@ package scrub_model;
     bank_world worlds [$];
     string problems [$];
     longint closes;
+    // updates that may have reached their bank ahead of another lane's update of another tag
+    longint races;
+    longint update_serial;
     // latest cycle from which each lane can send its next lookup
     longint lookup_free [MAX_LANES];
 
@@ -576,6 +953,8 @@ package scrub_model;
       bank_world start;
       lanes = lane_count;
       closes = 0;
+      races = 0;
+      update_serial = 1;
       foreach (map[m, w])
         map[m][w] = '0;
       start = new();
@@ -771,8 +1150,10 @@ package scrub_model;
         close(lane, slot, now, closing);
       foreach (forks[i])
         worlds.push_back(forks[i]);
-      if (worlds.size() > 64)
+      if (worlds.size() > 64) begin
         note("more than 64 possible outcomes");
+        worlds = worlds[0:63];
+      end
       show_first();
     endfunction
 
@@ -782,17 +1163,17 @@ package scrub_model;
       longint walk_lo;
       longint walk_hi;
       bit walked;
+      bit raced;
       update_t update;
-      string merges [$];
       closes++;
       walked = 0;
+      raced = 0;
       foreach (closing[i])
         if (closing[i] && worlds[i].context_state[lane][slot].entry[3:0] < 10) begin
           context_t state;
           string problem;
           int member;
-          int bank;
-          int address;
+          int reordered;
           state = worlds[i].context_state[lane][slot];
           member = state.entry[3:0];
           update.id.period = state.chunk / 40;
@@ -808,33 +1189,36 @@ package scrub_model;
             walk_bounds(walk_lo, walk_hi);
             walked = 1;
           end
-          bank = hash_bank(update.id);
-          address = hash_address(update.id);
-          if (worlds[i].may_merge(update, bank, address)) begin
-            bank_world other;
-            other = worlds[i].copy();
-            if (other.apply_merged(update, bank, address)) begin
-              forks.push_back(other);
-              merges.push_back("merge into a count error");
-            end
-          end
-          if (worlds[i].may_merge_collision(update, bank, address)) begin
-            bank_world other;
-            other = worlds[i].copy();
-            if (other.apply_merged_collision(update, bank, address)) begin
-              forks.push_back(other);
-              merges.push_back("join the collision before it");
-            end
-          end
-          problem = worlds[i].apply(update, walk_lo, walk_hi, walk_since);
+          problem = worlds[i].receive(update, update_serial, walk_lo, walk_hi, walk_since, forks, reordered);
+          raced |= reordered > 0;
           if (problem != "")
             note(problem);
         end
+      update_serial++;
       foreach (forks[i])
         worlds.push_back(forks[i]);
-      if (merges.size() > 0)
-        $display("model: update to period %0d stripe %0d sector %0d may %s", update.id.period,
-                 update.id.stripe, update.id.sector, merges[0]);
+      if (forks.size() > 0)
+        merge_worlds();
+      if (raced)
+        races++;
+      if (forks.size() > 0)
+        $display("model: update to period %0d stripe %0d sector %0d from lane %0d at cycle %0d leaves %0d outcomes",
+                 update.id.period, update.id.stripe, update.id.sector, lane, now, worlds.size());
+    endfunction
+
+    // Keep one world of each state, the first in order
+    function void merge_worlds();
+      bank_world kept [$];
+      bit seen [bit [63:0]];
+      foreach (worlds[i]) begin
+        bit [63:0] print;
+        print = worlds[i].fingerprint();
+        if (!seen.exists(print)) begin
+          seen[print] = 1;
+          kept.push_back(worlds[i]);
+        end
+      end
+      worlds = kept;
     endfunction
 
     // Entries that the walk must have reported by now, in every outcome
@@ -962,6 +1346,7 @@ package scrub_model;
           foreach (worlds[i]) begin
             worlds[i].retired = 0;
             worlds[i].retired_known = 1;
+            worlds[i].seal();
           end
         REG_MAP_ADDR: map_address = data[8:0];
         REG_MAP_WDATA_LO: map_low = data;
@@ -1043,6 +1428,8 @@ package scrub_model;
         return 0;
       end
       worlds = agree;
+      foreach (worlds[i])
+        worlds[i].seal();
       show_first();
       return 1;
     endfunction

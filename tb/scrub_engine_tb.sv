@@ -95,6 +95,9 @@ module scrub_engine_tb;
   longint last_transfer;
   bit ready_before [LANE_LIMIT];
 
+  // cycles at which watched beats transferred, for tests that place closes against each other
+  longint transfer_cycle [bit [39:0]];
+
 `ifdef SCRUB_B0
   // The B0 source sees lane_ready one edge late, so it may still count a beat as sent at the third
   // edge of rst_core_n. The lane is in reset by then and the beat is lost with it.
@@ -108,6 +111,8 @@ module scrub_engine_tb;
   bit verbose;
   bit ready_hold;
   longint reports;
+  bit [63:0] reports_seen [$];
+  bit keep_reports;
 
   // reset tracking
   int core_reset_edges;
@@ -165,6 +170,7 @@ module scrub_engine_tb;
     ready_hold = 0;
     verbose = $test$plusargs("verbose");
     reports = 0;
+    keep_reports = 0;
     core_reset_edges = 0;
     core_assert_edges = 0;
     core_release_edges = 0;
@@ -253,6 +259,8 @@ module scrub_engine_tb;
           fail($sformatf("lane %0d took a beat at edge %0d of rst_core_n", l, core_reset_edges));
         else if (rst_core_n && model != null)
           model.beat(l, lane_tag[40 * l +: 40], lane_data[512 * l +: 512], cycle);
+        if (transfer_cycle.exists(lane_tag[40 * l +: 40]))
+          transfer_cycle[lane_tag[40 * l +: 40]] = cycle;
         transfers[l]++;
         last_transfer = cycle;
         next_valid[l] = 1'b0;
@@ -295,6 +303,8 @@ module scrub_engine_tb;
     if (rpt_valid === 1'b1 && rpt_ready && core_reset_acted) begin
       string text;
       reports++;
+      if (keep_reports)
+        reports_seen.push_back(rpt_data);
       if (verbose)
         $display("report at cycle %0d: %s", cycle, report_text(rpt_data));
       if (model == null) begin

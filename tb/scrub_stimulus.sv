@@ -29,7 +29,9 @@ package scrub_stimulus;
     lane_beat_t lane_out [LANE_LIMIT][$];
     bit [63:0] salt_counter;
 
-    // Stripe-sectors of one batch that share an entry would race each other at the bank
+    // Entries taken by a stripe-sector of the batch, with its tag. Two whole stripe-sectors of
+    // other tags at one entry would give more orders of arrival than the model keeps apart, so a
+    // second tag comes only as a single update (intrude).
     bit [22:0] batch_slot [int];
 
     // one row of the workload layout
@@ -336,6 +338,14 @@ package scrub_stimulus;
         return 0;
       batch_slot[slot] = hash_tag(id);
       return 1;
+    endfunction
+
+    // One member of a claimed stripe-sector sent again in the next period, which hashes to the same
+    // entry with another tag. It shares its context with that member and closes after it, so it
+    // meets the entry near the member's own update.
+    function void intrude(int period, int stripe, int sector, int member);
+      make_stripe_data(period + 1, stripe, sector, new_salt());
+      add_job(member_drive[stripe][member], 40 * (period + 1) + member_row[stripe][member], sector, member);
     endfunction
 
     function bit [63:0] new_salt();

@@ -1239,7 +1239,9 @@
 
   task automatic test_random();
     int period;
+    int intruders;
     power_on();
+    intruders = 0;
     stim.random_layout(4);
     load_map(0, 0, 39);
     for (int round = 0; round < 6; round++) begin
@@ -1258,6 +1260,14 @@
         members = (stim.random_below(3) == 0) ? 10'(stim.random64()) : stim.all_members();
         stim.add_stripe_sector(period, stripe, sector, members,
                           (stim.random_below(3) == 0) ? stim.random_below(10) : -1, stim.new_salt());
+        if (k % 6 == 0 && members != 0) begin
+          int member;
+          do
+            member = stim.random_below(10);
+          while (!members[member]);
+          stim.intrude(period, stripe, sector, member);
+          intruders++;
+        end
       end
       stim.sort_jobs();
       stim.emit(stim.random_below(40), 1 + stim.random_below(6));
@@ -1271,6 +1281,8 @@
     ready_percent = 100;
     flush_all();
     check_registers();
+    $display("random: %0d single updates of another tag sent at entries of their batch, %0d updates that may have met their bank ahead of another lane's",
+             intruders, model.races);
   endtask
 
   // ------------------------------------------------------------------
@@ -1281,6 +1293,9 @@
   localparam int FOREIGN_ROW = 10;
   localparam int LOOKUP_FIRST_ROW = 20;
   localparam int LOOKUP_STRIPE = 128;
+  localparam int RACE_ROW = 30;
+  localparam int RACE_STRIPE = 96;
+  localparam int RACE_REACH = 64;
 
   // Lookup targets: the highest context that the lane's own group gives, on lane 0 and lane 1, one
   // on each map memory
@@ -1288,11 +1303,17 @@
     return (lane == 0) ? 11 : 22;
   endfunction
 
-  // Stripes of the four lookup rows differ in bits [2:0] alone, so no two of their entries collide
+  // Stripes of the four lookup rows differ in bits [2:0] alone, so no two of their entries collide.
+  // The two race stripes have members 0 to 4 on lane 0 and 5 to 9 on lane 1.
   function automatic void contention_layout();
     stim.layout_spares();
     for (int m = 0; m < 10; m++)
       stim.layout_place(COLLISION_ROW, m, COLLISION_STRIPE, m);
+    for (int s = 0; s < 2; s++)
+      for (int m = 0; m < 5; m++) begin
+        stim.layout_place(RACE_ROW, 5 * s + m, RACE_STRIPE + s, m);
+        stim.layout_place(RACE_ROW, 12 + 5 * s + m, RACE_STRIPE + s, 5 + m);
+      end
     stim.work_row = FOREIGN_ROW;
     stim.work_first = 64;
     stim.work_stripes = stim.workload_layout(FOREIGN_ROW, stim.work_first);
@@ -1440,6 +1461,114 @@
     check_registers();
   endtask
 
+  // Trial t of a race batch has its own entry: the 128 sectors of the first race stripe, then
+  // sector 0 of the second, whose bank bits differ
+  function automatic int race_stripe(int trial);
+    return RACE_STRIPE + trial / 128;
+  endfunction
+
+  function automatic int race_member(int lane);
+    return (lane == 0) ? 4 : 9;
+  endfunction
+
+  function automatic bit [39:0] race_tag(int lane, int period, int trial, int beat);
+    return stim.make_tag(stim.member_drive[race_stripe(trial)][race_member(lane)], 40 * period + RACE_ROW,
+                         trial % 128, beat);
+  endfunction
+
+  // One member of a trial's stripe-sector, its first beat after a gap
+  task automatic race_member_beats(int lane, int period, int trial, int gap);
+    for (int b = 0; b < 8; b++)
+      stim.push_beat(lane, race_tag(lane, period, trial, b), stim.member_data[race_member(lane)][b],
+                     (b == 0) ? gap : 0);
+  endtask
+
+  // The reference lane's member in period p and the other lane's member in period p+1 meet at the
+  // trial's entry with different tags. The other's last beat transfers offset cycles after the
+  // reference's, measured at the port.
+  task automatic race_pair(int period, int trial, int reference, int offset, bit [63:0] salt,
+                           output longint measured);
+    bit [39:0] first_tag;
+    bit [39:0] second_tag;
+    first_tag = race_tag(reference, period, trial, 7);
+    second_tag = race_tag(1 - reference, period + 1, trial, 7);
+    transfer_cycle[first_tag] = -1;
+    transfer_cycle[second_tag] = -1;
+    stim.make_stripe_data(period, race_stripe(trial), trial % 128, salt);
+    race_member_beats(reference, period, trial, (offset < 0) ? -offset : 0);
+    stim.make_stripe_data(period + 1, race_stripe(trial), trial % 128, stim.new_salt());
+    race_member_beats(1 - reference, period + 1, trial, (offset > 0) ? offset : 0);
+    wait_lanes(2000);
+    measured = transfer_cycle[second_tag] - transfer_cycle[first_tag];
+    transfer_cycle.delete(first_tag);
+    transfer_cycle.delete(second_tag);
+  endtask
+
+  // An update of another tag from the other lane at every offset around the update that opens an
+  // entry (tenth = 0) or around the entry's tenth member (tenth = 1). Each trial has its own entry,
+  // and reports and RETIRED are checked after each one. The outcome is r where the reference update
+  // met the entry first and o where the other tag did.
+  task automatic race_offsets(int period, bit tenth, int reference);
+    bit [63:0] salts [$];
+    string outcome;
+    int hit;
+
+    // every race context looks its row up before the trials
+    for (int s = 0; s < 2; s++)
+      stim.add_stripe_sector(period - 1, RACE_STRIPE + s, 1, stim.all_members(), -1, stim.new_salt());
+    for (int t = 0; t < 2 * RACE_REACH + 1; t++) begin
+      salts.push_back(stim.new_salt());
+      if (tenth) begin
+        stim.make_stripe_data(period, race_stripe(t), t % 128, salts[t]);
+        stim.add_members(period, race_stripe(t), t % 128, stim.all_members() & ~(10'(1) << race_member(reference)));
+      end
+    end
+    stim.emit(0, 0);
+    drain(60000);
+    check_registers();
+
+    outcome = "";
+    hit = 0;
+    keep_reports = 1;
+    for (int t = 0; t < 2 * RACE_REACH + 1; t++) begin
+      longint measured;
+      int collided;
+      int offset;
+      offset = t - RACE_REACH;
+      reports_seen.delete();
+      race_pair(period, t, reference, offset, salts[t], measured);
+      if (measured != offset)
+        fail($sformatf("race trial meant for offset %0d transferred at offset %0d", offset, measured));
+      else
+        hit++;
+      drain(20000);
+      csr_check(REG_RETIRED);
+      collided = -1;
+      foreach (reports_seen[i])
+        if (reports_seen[i][63:62] == KIND_COLLISION &&
+            reports_seen[i][14:0] == {8'(race_stripe(t)), 7'(t % 128)}) begin
+          if (collided >= 0)
+            fail($sformatf("two collision reports in the race trial at offset %0d", offset));
+          collided = int'(reports_seen[i][33:15]) - period;
+        end
+      // Around the opening one of the two collides. Around the tenth member only the other tag
+      // can collide, and it opens a new entry when it comes second.
+      if (tenth ? collided < 0 : collided == 1)
+        outcome = {outcome, "r"};
+      else if (tenth ? collided == 1 : collided == 0)
+        outcome = {outcome, "o"};
+      else begin
+        outcome = {outcome, "?"};
+        fail($sformatf("race trial at offset %0d gave no outcome that an order explains", offset));
+      end
+    end
+    keep_reports = 0;
+    $display("race: %s, reference on lane %0d, other tag on lane %0d, offsets %0d to %0d (%0d hit): %s (r reference first, o other first)",
+             tenth ? "tenth member" : "opening", reference, 1 - reference, -RACE_REACH, RACE_REACH, hit, outcome);
+    flush_all();
+    check_registers();
+  endtask
+
   task automatic test_contention();
     int period;
     power_on();
@@ -1450,6 +1579,10 @@
     collisions_merged(period + 10);
     lookup_offsets(period + 20, 0, 1, 64, 0);
     lookup_offsets(period + 20, 1, 7, 48, 64);
+    flush_all();
+    check_registers();
+    for (int k = 0; k < 4; k++)
+      race_offsets(period + 40 + 4 * k, k / 2, k % 2);
     flush_all();
     check_registers();
   endtask
