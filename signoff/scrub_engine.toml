@@ -136,3 +136,15 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/control_step_reset.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bank_open_conflict.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bank_retire_on_count.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bank_nine_any_tag.patch"
+fails = "bench"

@@ -157,3 +157,14 @@ fails = "bench"
 patch = "tests/faults_b0/walk_compare.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults_b0/bank_open_conflict.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults_b0/bank_retire_on_count.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults_b0/bank_nine_any_tag.patch"
+fails = "bench"
