@@ -20,3 +20,4 @@ r18,2026-12-25,9414162,whole sign-off of A0 from a clean checkout (release 1.1 c
 r19,2026-12-25,9414162,whole sign-off of B0 from a clean checkout (release 1.1 candidate),16.8,0,6.1,0,0,70188,"make signoff-b0: SIGNOFF OPEN, 29 passed, open mutants (tool row); frozen 7 of 7, faults 16 of 16; ECO of 1, 2, 1, 2 and 10 gates with the clock wires held; own checks pass (see record); --release run not made"
 r20,2026-12-25,f2e56d1,release 1.1: make signoff of A0 under the release bars from a clean checkout,16.8,0,6.1,0,0,70188,"signoff run --release inside make signoff: SIGNOFF FAIL, 29 passed, failed mutants only (tool row, same Verilator error); record 21 of 21; own checks 12 of 12 pass; same final DEF and figures as r18; make views passed (insertion 383.8/229.4 ps)"
 r21,2026-12-25,f2e56d1,release 1.1: make signoff-b0 under the release bars from a clean checkout,16.8,0,6.1,0,0,70188,"signoff run --release inside make signoff-b0: SIGNOFF FAIL, 30 passed, failed mutants only; frozen 7 of 7, faults 16 of 16, record 21 of 21; own checks 11 of 11 pass; base layers 15 of 15 equal; make views-b0 passed"
+r22,2026-12-26,8602fcc,model and bench: race trials of two lanes at one entry; three planted faults,,,,,,,"bench 12 of 12 runs on A0 and B0 (4.75 s, 3.87 s); coverage 100%/99.7% both; 89.64 GB/s; 4 x 129 race trials, every offset hit, outcome o from -64 to +1 and r from +2 to +64; faults 16 of 16 (A0), 19 of 19 (B0), against 13 of 16 and 16 of 19 with the bench of 1.1; no RTL fault found"
