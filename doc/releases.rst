@@ -9,7 +9,38 @@ run. Every figure below names its run, and ``runs/runs.csv`` gives each run's co
 Release 1.2
 -----------
 
-The runs of release 1.2 are listed here when they are made.
+Release 1.2 is commit 086c56a, for A0 and B0. It keeps the RTL, constraints and layout flow of 1.1
+and changes the testbench and the reference model. Updates of different lanes that meet at one
+entry are now sent at every offset within 64 cycles around the entry's opening and its tenth
+member, and the model accepts each outcome that an order of arrival at the bank gives (r22).
+Three planted faults in the bank that the bench of 1.1 missed are caught in both revisions, and CI
+runs the layout, the A0 checks and the B0 checks side by side. The bench found no fault of the
+RTL, so A0 and B0 ship with 1.1's layouts.
+
+These runs were made from fresh clones of 086c56a, with an empty ``build/`` and HOME:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - Run
+     - Call
+     - Result
+   * - r23
+     - ``make signoff SIGNOFF_ARGS=--release`` (A0), then ``make views``
+     - SIGNOFF FAIL, 28 passed, failed: mutants. Faults 16 of 16, record 21 of 21. Own checks
+       12 of 12 passed, views passed. Final DEF 83d9aff2..., as in 1.1.
+   * - r24
+     - ``make signoff-b0 SIGNOFF_ARGS=--release`` (B0), then ``make views-b0``
+     - SIGNOFF FAIL, 29 passed, failed: mutants. Frozen 7 of 7, faults 19 of 19, record 21 of 21.
+       Own checks 11 of 11 passed, the layers below M1 equal to A0's, views passed. Final DEF
+       81403b7d..., as in 1.1.
+
+The lock check was not applicable in the clones, which hold no locked files beside them, and
+``signoff lock`` passed in them afterwards. Every figure equals 1.1's (README, Targets and
+results). ``make signoff`` and ``make signoff-b0`` without the release bars were not run at this
+commit. A CI run on a clean clone of 086c56a passed 14 of 14 steps in 809 s. To build release 1.2,
+check out 086c56a and run ``make signoff`` or ``make signoff-b0`` and the views.
 
 Release 1.1
 -----------
