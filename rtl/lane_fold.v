@@ -7,32 +7,32 @@ module lane_fold (
 );
 
 // GF(2^8) products by powers of alpha, polynomial 0x11D
-function [7:0] times_alpha;
+function automatic [7:0] times_alpha;
     input [7:0] value;
     times_alpha = {value[6:0], 1'b0} ^ ({8{value[7]}} & 8'h1d);
 endfunction
 
-function [7:0] times_alpha2;
+function automatic [7:0] times_alpha2;
     input [7:0] value;
     times_alpha2 = times_alpha(times_alpha(value));
 endfunction
 
-function [7:0] times_alpha3;
+function automatic [7:0] times_alpha3;
     input [7:0] value;
     times_alpha3 = times_alpha(times_alpha2(value));
 endfunction
 
-function [7:0] times_alpha4;
+function automatic [7:0] times_alpha4;
     input [7:0] value;
     times_alpha4 = times_alpha2(times_alpha2(value));
 endfunction
 
-function [7:0] times_alpha8;
+function automatic [7:0] times_alpha8;
     input [7:0] value;
     times_alpha8 = times_alpha4(times_alpha4(value));
 endfunction
 
-function [7:0] times_alpha16;
+function automatic [7:0] times_alpha16;
     input [7:0] value;
     times_alpha16 = times_alpha8(times_alpha8(value));
 endfunction

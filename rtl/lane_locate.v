@@ -8,7 +8,7 @@ module lane_locate (
 
 // We divide chunk / 8 by 5 in hexadecimal digits. Since 16 is 1 mod 5, the remainder after each
 // digit is the sum of the digits above it mod 5, so all remainders come from a short prefix tree.
-function [2:0] mod5;
+function automatic [2:0] mod5;
     input [4:0] value;
     reg [4:0] fives;
     reg [4:0] reduced;
@@ -20,7 +20,7 @@ function [2:0] mod5;
 endfunction
 
 // (16 remainder + digit) / 5 = 3 remainder + (remainder + digit) / 5
-function [3:0] quotient_digit;
+function automatic [3:0] quotient_digit;
     input [2:0] remainder;
     input [3:0] digit;
     reg [4:0] sum;
