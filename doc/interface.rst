@@ -454,7 +454,9 @@ request may start once ``csr_ack`` is low.
 The registers live in the core domain. The request crosses with a two-flop synchronizer, the held
 address and data are sampled after it, and the acknowledge crosses back the same way. An access
 takes about 28 ns from ``csr_req`` to ``csr_ack`` (between five and six ``clk_csr`` cycles), and a
-map read about 35 ns.
+map read about 35 ns. The core performs each access once: a write takes effect, and a read takes its
+value, at least two ``clk_csr`` cycles before ``csr_ack`` rises, the time that the acknowledge takes
+to cross back.
 
 Registers
 ~~~~~~~~~

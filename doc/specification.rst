@@ -132,7 +132,15 @@ different entry waits for the port.
 The state word is ``{touched, count[3:0], tag[22:0]}``, count 0 meaning free. The bank reports
 through a slot that the report unit empties. An operation that may report (an update, a walk step,
 a flush step) starts only when the report slot will have room for it, so a retiring bank never
-finds it full.
+finds it full. With no report waiting, that rule lets a step follow a step while the write stage is
+empty, so a flush reads two state words every three cycles, and freeing an open entry holds the port
+for one more cycle.
+
+A memory is enabled only at an edge at which it is read or written: the state memory for an update's
+read, a walk or flush step, the write of an outcome and each word of a clear, the P and Q memories
+for an update's read and the write of an entry that stays open, and the map memories for a lookup
+or a register access to the map. With the lanes and the register port quiet and the walk off, no
+memory is enabled; with the walk on, a visit to a free entry enables its bank's state memory once.
 
 Initialization, clear and flush are levels from ``control``: ``clear`` writes all 256 state words
 free and discards the bank's input, ``flush`` reads every state word and reports each open entry as

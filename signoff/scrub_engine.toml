@@ -148,3 +148,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/bank_nine_any_tag.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bank_memory_always_on.patch"
+fails = "bench"

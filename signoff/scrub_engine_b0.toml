@@ -168,3 +168,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults_b0/bank_nine_any_tag.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults_b0/bank_memory_always_on.patch"
+fails = "bench"

@@ -399,9 +399,14 @@ module scrub_engine_tb;
   bit [31:0] request_data;
   bit [31:0] response_data;
   bit response_done;
+  // core cycles at which the last access raised csr_req and saw csr_ack high
+  longint request_cycle;
+  longint ack_cycle;
 
   initial begin
     request_pending = 0;
+    request_cycle = 0;
+    ack_cycle = 0;
     forever begin
       wait (request_pending);
       perform_access();
@@ -421,6 +426,7 @@ module scrub_engine_tb;
       waited++;
     end
     resets_before = csr_reset_count;
+    request_cycle = cycle;
     csr_req <= 1'b1;
     csr_we <= request_write;
     csr_addr <= request_address;
@@ -442,6 +448,7 @@ module scrub_engine_tb;
       end
     end
     response_data = csr_rdata;
+    ack_cycle = cycle;
     // csr_ack rose at the previous edge, so a core reset since then came after the write
     if (request_write && model != null && core_reset_time <= $realtime - 4.999)
       model.write(request_address, request_data, cycle);

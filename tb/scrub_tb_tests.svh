@@ -232,6 +232,9 @@
     wait_cycles(50);
     check_registers();
 
+    // each register access is performed once
+    write_once_under_traffic();
+
     // the first cycle after each reset
     pulse_csr_reset(2);
     csr_check(REG_ID);
@@ -252,6 +255,72 @@
 `ifdef SCRUB_B0
     status_both_same_cycle();
 `endif
+  endtask
+
+  // A register access is performed once. Lane 0's drop counters are cleared while foreign beats
+  // transfer there one a cycle. The core performs the write at least two clk_csr cycles before
+  // csr_ack rises, since its acknowledge crosses back through two flops on clk_csr (interface
+  // document, Register port), so ``foreign`` counts every beat that transferred from two clk_csr
+  // cycles before the cycle in which csr_ack was seen high. It counts no beat that transferred more
+  // than 16 cycles before csr_req rose. A write performed again while the request is still high
+  // clears beats of that last window.
+  task automatic write_once_under_traffic();
+    localparam int BEATS = 200;
+    bit [39:0] tags [BEATS];
+    longint when [BEATS];
+    bit [31:0] value;
+    int late;
+    int must_count;
+    int may_count;
+    int counted_from;
+    longint write_request;
+    longint write_ack;
+
+    csr_write(REG_LANE_DROPS, 0);
+    for (int i = 0; i < BEATS; i++) begin
+      tags[i] = stim.make_tag(stim.foreign_drive(0), 40 * (stim.work_period + 1 + i) + stim.work_row, 0, 0);
+      transfer_cycle[tags[i]] = -1;
+      stim.push_beat(0, tags[i], stim.random_beat(stim.random64()), 0);
+    end
+    wait_cycles(30);
+    csr_write(REG_LANE_DROPS, 0);
+    write_request = request_cycle;
+    write_ack = ack_cycle;
+    wait_lanes(2000);
+    wait_cycles(50);
+    late = int'(10.0 / period_ns);
+    must_count = 0;
+    may_count = 0;
+    foreach (tags[i]) begin
+      when[i] = transfer_cycle[tags[i]];
+      transfer_cycle.delete(tags[i]);
+      if (when[i] < 0)
+        fail($sformatf("foreign beat %0d did not transfer", i));
+      if (when[i] >= write_ack - late)
+        must_count++;
+      if (when[i] >= write_request - 16)
+        may_count++;
+    end
+    csr_read(REG_LANE_DROPS, value);
+    counted_from = -99;
+    for (int k = -20; k < 80 && counted_from == -99; k++) begin
+      int n;
+      n = 0;
+      foreach (when[i])
+        if (when[i] >= write_request + k)
+          n++;
+      if (n == value[15:8])
+        counted_from = k;
+    end
+    $display("write once: LANE_DROPS cleared with csr_req at cycle %0d and csr_ack seen at %0d; foreign reads %0d (beats from csr_req + %0d), %0d to %0d allowed",
+             write_request, write_ack, value[15:8], counted_from, must_count, may_count);
+    if (must_count < 60 || may_count > 250)
+      fail($sformatf("write once: %0d and %0d beats, outside the check's reach", must_count, may_count));
+    else if (value[15:8] < must_count || value[15:8] > may_count || value[31:16] != 0 || value[7:0] != 0)
+      fail($sformatf("LANE_DROPS reads %08h after a clear during foreign beats: foreign must lie in %0d to %0d",
+                     value, must_count, may_count));
+    // the model counted from csr_ack on, so both start again from a quiet lane
+    csr_write(REG_LANE_DROPS, 0);
   endtask
 
   // ------------------------------------------------------------------
@@ -404,6 +473,54 @@
   // ------------------------------------------------------------------
   // map layouts: lookups, spare chunks, period boundaries and a reloaded map
 
+  // Closes that wait at the head of the close queue for their lookup, in every place of the queue.
+  // In each round a lane opens sectors in seven contexts on new rows, one beat 0 a cycle, so seven
+  // lookups queue lowest context first; the highest context then sends its beats 1 to 7 at once and
+  // closes before its lookup returns (see Lookup timing in the interface document), and the other six
+  // close after theirs. Seven closes a round move the waiting close back one place in the ring of
+  // eight, so eight rounds put one in each place.
+  task automatic waiting_closes(int period);
+    int context_order [7] = '{0, 2, 4, 6, 8, 10, 11};
+    int last_row [LANE_LIMIT][12];
+    for (int l = 0; l < LANE_LIMIT; l++)
+      for (int c = 0; c < 12; c++)
+        last_row[l][c] = -1;
+    for (int round = 0; round < 8; round++) begin
+      for (int l = 0; l < lanes; l++) begin
+        bit [511:0] held [7][8];
+        int drives [7];
+        int chunks [7];
+        int sectors [7];
+        int row;
+        int member;
+        for (int i = 0; i < 7; i++) begin
+          drives[i] = stim.drive_of(l, context_order[i]);
+          do begin
+            row = stim.random_below(40);
+            sectors[i] = stim.random_below(128);
+          end while (row == last_row[l][context_order[i]] ||
+                     (stim.layout[row][drives[i]][3:0] < 10 &&
+                      !stim.claim(period, stim.layout[row][drives[i]][11:4], sectors[i])));
+          last_row[l][context_order[i]] = row;
+          chunks[i] = 40 * period + row;
+          member = stim.prepare_member(period, drives[i], row, sectors[i]);
+          for (int b = 0; b < 8; b++)
+            held[i][b] = stim.member_data[member][b];
+          stim.push_beat(l, stim.make_tag(drives[i], chunks[i], sectors[i], 0), held[i][0], 0);
+        end
+        for (int b = 1; b < 8; b++)
+          stim.push_beat(l, stim.make_tag(drives[6], chunks[6], sectors[6], b), held[6][b], 0);
+        for (int b = 1; b < 8; b++)
+          for (int i = 0; i < 6; i++)
+            stim.push_beat(l, stim.make_tag(drives[i], chunks[i], sectors[i], b), held[i][b], 0);
+      end
+      wait_lanes(5000);
+      wait_cycles(60);
+    end
+    wait_cycles(200);
+    check_registers();
+  endtask
+
   task automatic test_layout();
     int period;
     int chunk;
@@ -446,6 +563,7 @@
     wait_lanes(5000);
     wait_cycles(200);
     check_registers();
+    waiting_closes(period + 5);
 
     // spare and reserved member codes: folded, then dropped without a count
     for (int l = 0; l < lanes; l++) begin
@@ -628,45 +746,137 @@
     check_registers();
 
     walk_spacing(2);
+    flush_spacing();
+    arrays_idle(16);
   endtask
 
-  // The walk visits one word every N cycles. Two stranded entries of one bank, 64 words apart
-  // (sectors 48 and 112 of one stripe), are reported at visits 64 N apart, modulo a whole walk.
+  // The walk visits one word every N cycles. Two stranded entries of each bank, 64 words apart
+  // (sectors 48 + j and 112 + j of one stripe, in bank stripe ^ j), are reported at visits 64 N
+  // apart, modulo a whole walk, so every bank's timer and step are checked.
   task automatic walk_spacing(int interval);
-    longint seen [2];
-    longint waited;
+    longint seen [8][2];
     longint gap;
     longint walk_cycles;
-    bit [6:0] sectors [2] = '{7'd48, 7'd112};
 
     csr_write(REG_WALK_INTERVAL, interval);
-    foreach (sectors[i])
-      stim.add_stripe_sector(stim.work_period, stim.work_first, sectors[i], 10'h1FF, -1, stim.new_salt());
+    add_stranded_pairs();
     stim.emit(0, 0);
-    seen = '{-1, -1};
+    watch_stranded_pairs(1200 * interval, seen);
+    walk_cycles = 256 * interval;
+    for (int j = 0; j < 8; j++) begin
+      if (seen[j][0] < 0 || seen[j][1] < 0) begin
+        fail($sformatf("the walk did not report both stranded entries of bank %0d", (stim.work_first ^ j) & 7));
+        continue;
+      end
+      gap = (seen[j][1] > seen[j][0]) ? seen[j][1] - seen[j][0] : seen[j][0] - seen[j][1];
+      gap = gap % walk_cycles;
+      $display("walk: bank %0d reported stranded entries 64 words apart %0d cycles apart (modulo %0d)",
+               (stim.work_first ^ j) & 7, gap, walk_cycles);
+      if (!(gap >= 64 * interval - 4 && gap <= 64 * interval + 4) &&
+          !(gap >= 192 * interval - 4 && gap <= 192 * interval + 4))
+        fail($sformatf("walk steps of bank %0d are not %0d cycles apart: entries 64 words apart reported %0d cycles apart",
+                       (stim.work_first ^ j) & 7, interval, gap));
+    end
+    drain(20000);
+    csr_write(REG_WALK_INTERVAL, 0);
+    check_registers();
+  endtask
+
+  // Nine members of sectors 48 + j and 112 + j of the work stripe, for j = 0 to 7: two stranded
+  // entries 64 words apart in each bank
+  function automatic void add_stranded_pairs();
+    for (int j = 0; j < 8; j++) begin
+      stim.add_stripe_sector(stim.work_period, stim.work_first, 48 + j, 10'h1FF, -1, stim.new_salt());
+      stim.add_stripe_sector(stim.work_period, stim.work_first, 112 + j, 10'h1FF, -1, stim.new_salt());
+    end
+  endfunction
+
+  // Cycles, counted from the call, at which the incomplete reports of the stranded pairs leave
+  task automatic watch_stranded_pairs(longint limit, output longint seen [8][2]);
+    longint waited;
+    int found;
+    for (int j = 0; j < 8; j++)
+      seen[j] = '{-1, -1};
     waited = 0;
-    while ((seen[0] < 0 || seen[1] < 0) && waited < 1200 * interval) begin
+    found = 0;
+    while (found < 16 && waited < limit) begin
       @(posedge clk_core);
       waited++;
       if (rpt_valid === 1'b1 && rpt_ready && rpt_data[63:62] == KIND_INCOMPLETE &&
           rpt_data[33:15] == 19'(stim.work_period) && rpt_data[14:7] == 8'(stim.work_first))
-        foreach (sectors[i])
-          if (rpt_data[6:0] == sectors[i])
-            seen[i] = waited;
+        for (int j = 0; j < 8; j++)
+          for (int k = 0; k < 2; k++)
+            if (rpt_data[6:0] == 7'(48 + 64 * k + j) && seen[j][k] < 0) begin
+              seen[j][k] = waited;
+              found++;
+            end
     end
-    if (seen[0] < 0 || seen[1] < 0)
-      fail("the walk did not report both stranded entries");
-    else begin
-      walk_cycles = 256 * interval;
-      gap = (seen[1] > seen[0]) ? seen[1] - seen[0] : seen[0] - seen[1];
-      gap = gap % walk_cycles;
-      $display("walk: stranded entries 64 words apart reported %0d cycles apart (modulo %0d)", gap, walk_cycles);
-      if (!(gap >= 64 * interval - 4 && gap <= 64 * interval + 4) &&
-          !(gap >= 192 * interval - 4 && gap <= 192 * interval + 4))
-        fail($sformatf("walk steps are not %0d cycles apart: entries 64 words apart reported %0d cycles apart",
-                       interval, gap));
+  endtask
+
+  // A flush step, like a walk step, starts only while the report slot, the read stage and the write
+  // stage hold at most one operation that may report (specification, Bank), so with no report
+  // waiting a bank reads two state words every three cycles, and freeing an open entry takes its
+  // port for one more cycle. Two stranded entries 64 words apart in each bank are therefore reported
+  // 97 cycles apart by a flush: 64 steps at two a cycle pair, and one write.
+  task automatic flush_spacing();
+    longint seen [8][2];
+    longint gap;
+
+    add_stranded_pairs();
+    stim.emit(0, 0);
+    wait_lanes(4000);
+    wait_cycles(64);
+    fork
+      command(2'b10);
+      watch_stranded_pairs(4000, seen);
+    join
+    for (int j = 0; j < 8; j++) begin
+      if (seen[j][0] < 0 || seen[j][1] < 0) begin
+        fail($sformatf("the flush did not report both stranded entries of bank %0d", (stim.work_first ^ j) & 7));
+        continue;
+      end
+      gap = seen[j][1] - seen[j][0];
+      $display("flush: bank %0d reported stranded entries 64 words apart %0d cycles apart",
+               (stim.work_first ^ j) & 7, gap);
+      if (gap < 93 || gap > 101)
+        fail($sformatf("flush steps of bank %0d: entries 64 words apart reported %0d cycles apart, expected 97",
+                       (stim.work_first ^ j) & 7, gap));
     end
+    wait_command(400);
     drain(20000);
+    check_registers();
+  endtask
+
+  // Arrays idle between scrub passes (Requirements, targets). With the lanes and the register port
+  // quiet and the walk off, no macro has its chip enable high at a clock edge. With the walk on,
+  // each visit to a free entry enables its bank's state memory for one edge and no other macro.
+  task automatic arrays_idle(int interval);
+    longint enables_start [3];
+    longint state_edges;
+    longint window;
+
+    wait_cycles(100);
+    enables_start = memory_preload::enables;
+    wait_cycles(2000);
+    for (int k = 0; k < 3; k++)
+      if (memory_preload::enables[k] != enables_start[k])
+        fail($sformatf("idle engine: %0s macros enabled at %0d clock edges in 2000 cycles",
+                       k == 0 ? "map" : (k == 1 ? "signature" : "state"), memory_preload::enables[k] - enables_start[k]));
+
+    csr_write(REG_WALK_INTERVAL, interval);
+    wait_cycles(2 * interval);
+    window = 64 * interval;
+    enables_start = memory_preload::enables;
+    wait_cycles(int'(window));
+    state_edges = memory_preload::enables[memory_preload::ENABLES_STATE] - enables_start[memory_preload::ENABLES_STATE];
+    $display("idle engine with the walk every %0d cycles: state memories enabled at %0d edges in %0d cycles",
+             interval, state_edges, window);
+    if (memory_preload::enables[memory_preload::ENABLES_MAP] != enables_start[memory_preload::ENABLES_MAP] ||
+        memory_preload::enables[memory_preload::ENABLES_SIGNATURE] != enables_start[memory_preload::ENABLES_SIGNATURE])
+      fail("idle engine with the walk on: a map or signature memory was enabled");
+    if (state_edges < 8 * (window / interval) - 8 || state_edges > 8 * (window / interval) + 8)
+      fail($sformatf("idle engine with the walk on: state memories enabled at %0d edges, expected %0d (one a visit)",
+                     state_edges, 8 * (window / interval)));
     csr_write(REG_WALK_INTERVAL, 0);
     check_registers();
   endtask

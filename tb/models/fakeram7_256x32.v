@@ -30,6 +30,8 @@ module fakeram7_256x32 (
   end
 
   always @(posedge clk) begin
+    if (ce_in === 1'b1)
+      memory_preload::enables[memory_preload::ENABLES_STATE] = memory_preload::enables[memory_preload::ENABLES_STATE] + 1;
     if (ce_in && we_in) begin
       mem[addr_in] <= wd_in;
       rd_out <= garbage(0);

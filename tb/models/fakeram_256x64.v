@@ -55,6 +55,8 @@ module fakeram_256x64 (
           mem[i] = memory_preload::map_image[memory_index][i];
       seen_generation = memory_preload::map_generation;
     end
+    if (ce_in === 1'b1)
+      memory_preload::enables[memory_preload::ENABLES_MAP] = memory_preload::enables[memory_preload::ENABLES_MAP] + 1;
     if (ce_in && we_in) begin
       mem[addr_in] <= wd_in;
       rd_out <= garbage(0);
