@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan,
 and a second review of the plan followed. Each fault they showed is listed here once, with the
-failing case, its severity, the fix in the specification and the test or run that covers it. The
-last group holds faults found while the specification was written.
+failing case, its severity, the fix in the specification and the test or run that covers it. Two
+later groups hold faults found while the specification was written and one found at sign-off,
+after the RTL freeze.
 
 Severity is serious (a wrong result, a lost sector or a missed target), moderate (a target or
 check at risk) or minor.
@@ -181,3 +182,27 @@ Found while writing the specification
      - moderate
      - Drive d goes to lane ``(d / 12) mod LANES``, context ``d mod 12``.
      - Model and bench at the built ``LANES``.
+
+Found at sign-off
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The functions of ``lane_fold`` were static, so each function's argument was one variable per
+       instance shared by both always blocks. The sign-off command's reader kept them as 32
+       latches and merged them with the lane's input data register, and the command's mutant
+       check could not build in any release up to 1.2. The records had blamed a wide register.
+     - moderate
+     - Every function of the RTL declared ``automatic`` (commit ccc47a0); the synthesized netlists
+       are unchanged, so the layouts are too.
+     - Run r25 (the reader's design without latches, a check for multiple drivers, the netlists'
+       checksums); the mutant check of both revisions in CI and in ``make signoff`` and
+       ``make signoff-b0``.

@@ -2,9 +2,12 @@ Releases
 ========
 
 A release of the scrub engine is one commit from which both revisions build, A0 and the metal-only
-B0, each from a clean checkout to GDS, sign-off and the hand-off views. No release so far is signed
-off, since the sign-off command's mutant check stops in Verilator on this design in every release
-run. Every figure below names its run, and ``runs/runs.csv`` gives each run's commit and stage.
+B0, each from a clean checkout to GDS, sign-off and the hand-off views. No release up to 1.2 is
+signed off, since the sign-off command's mutant check stopped in its simulator build in every
+release run. The notes of 1.0 to 1.2 blame a mutant on a wide register; that cause was wrong, and
+release 1.3 found and mended the real one, latches that the command's reader made of static
+functions (r25). Every figure below names its run, and ``runs/runs.csv`` gives each run's commit
+and stage.
 
 Release 1.2
 -----------

@@ -108,7 +108,9 @@ with ``ce_in`` low. Contents start random, or unknown with ``+ram_x``. The testb
 rows directly into the two map memories through the package ``memory_preload``, which each map
 memory reads at its next clock edge. It then reads a word back through the register port and falls
 back to the port if the preload did not arrive. The test of the map's own load and read-back uses
-the register port only.
+the register port only. Each memory model also counts, in the same package, the clock edges at
+which its chip enable is high, by kind of memory (map, signature, state), which the idle-array
+check reads.
 
 Besides the reports and registers, these rules are checked in every run:
 
@@ -148,8 +150,10 @@ review document, by number.
    * - ``registers``
      - Reset values, unlisted addresses, widths, byte address bits, read-only registers, map words
        written and read back through the port (staged data alone does not reach a memory), sticky
-       bits and counters, one pass with the port-loaded map, and an access in the first cycle
-       after each reset ends.
+       bits and counters, one pass with the port-loaded map, a drop counter cleared while foreign
+       beats transfer one a cycle (every beat from two ``clk_csr`` cycles before ``csr_ack`` must
+       be counted, so the access is performed once), and an access in the first cycle after each
+       reset ends.
      - Register port and map load; accesses after each reset (finding 2)
    * - ``errors``
      - Foreign drive, beats out of order, missing beat 0, beat 0 while open, a beat twice, beat 0
@@ -158,8 +162,9 @@ review document, by number.
        member far apart; eleven members where the bank may merge into a count error.
      - Findings 3 and 5, P1; drop table; count above ten
    * - ``layout``
-     - 24 lookups on one memory in six cycles then beats 1 to 7 of the last-opened drive; spare
-       and reserved member codes; stripes across a period boundary in drive order over rows 38,
+     - 24 lookups on one memory in six cycles then beats 1 to 7 of the last-opened drive; eight
+       rounds of seven closes a lane whose last close waits for its lookup, in each place of the
+       close queue; spare and reserved member codes; stripes across a period boundary in drive order over rows 38,
        39, 0 and 1; a pass that ends with open entries and a flush; a map reloaded with the lanes
        idle, a clear, and the same chunk again with the new map.
      - Findings 4 and 5, S5, P2
@@ -167,8 +172,11 @@ review document, by number.
      - Flush in mid-pass, clear in mid-pass then a second pass over the same stripe-sectors,
        ``COMMAND`` read during each sequence, a clear that cuts a flush short, a flush during a
        clear that is ignored, the first beats after a long idle time, and the walk freeing a
-       stranded entry while sparing one that keeps being updated.
-     - Findings 2 and 3, S4, P2
+       stranded entry while sparing one that keeps being updated. Then a stranded pair 64 words
+       apart in each bank, reported by the walk every 2 cycles 128 cycles apart (modulo a walk) and
+       by a flush 93 to 101 cycles apart; and the memories' enables with the engine idle (none in
+       2,000 cycles) and with the walk every 16 cycles (the state memories once a visit).
+     - Findings 2 and 3, S4, P2; arrays idle between passes
    * - ``queue``
      - Reports held back until the banks and then the lanes stop, with sources that hold valid
        while ready is low; the close queue driven to exactly eight entries (update path filled to
@@ -320,6 +328,26 @@ bank the tag of the last lane whose head was for the same bank and address. We f
 fault that only the race trials show, since the crossbar never sees an entry's state, and the
 ``queue`` run already brings both lanes' heads with one address and different tags to one bank.
 
+
+Mutant check
+------------
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20 in control logic from
+the RTL as its reader elaborates it, and runs the test plan on each. Until release 1.2 its
+simulator build stopped on every run, and the records gave a wide register as the cause. The cause
+was the RTL: the static functions of ``lane_fold`` made the reader keep 32 latches, which it merged
+with the lane's input data register (run r25). With the functions automatic (commit ccc47a0, same
+netlists) the check runs on both revisions. Its survivors with the bench of release 1.2 (A0 26 of 30
+and 15 of 20, B0 26 of 30 and 16 of 20) were answered by the checks listed in the test plan above
+(waiting closes, walk and flush spacing in every bank, idle arrays, one performance of an access).
+Each was seen to fail on a mutant or, for the idle check, on the planted fault
+``bank_memory_always_on``.
+
+With them, A0 and B0 each catch 28 of 30 and 20 of 20 (r25). The two survivors, both in bank 6,
+change no port by the reasoning in r25 (a ``write_error`` that a two-cycle clear always discards,
+and a flush-in-flight term whose kind reads ``FLUSH`` only while the flush holds the bank busy), so
+no test was written for them, and the bars allow for them. The check runs in CI for both revisions
+and in every ``make signoff`` and ``make signoff-b0``.
 
 Coverage
 --------

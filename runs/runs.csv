@@ -23,3 +23,4 @@ r21,2026-12-25,f2e56d1,release 1.1: make signoff-b0 under the release bars from 
 r22,2026-12-26,8602fcc,model and bench: race trials of two lanes at one entry; three planted faults,,,,,,,"bench 12 of 12 runs on A0 and B0 (4.75 s, 3.87 s); coverage 100%/99.7% both; 89.64 GB/s; 4 x 129 race trials, every offset hit, outcome o from -64 to +1 and r from +2 to +64; faults 16 of 16 (A0), 19 of 19 (B0), against 13 of 16 and 16 of 19 with the bench of 1.1; no RTL fault found"
 r23,2026-12-26,086c56a,release 1.2: make signoff of A0 under the release bars from a fresh clone,16.8,0,6.1,0,0,70188,"SIGNOFF FAIL, 28 passed, failed mutants only (tool row, same Verilator error), lock not applicable in the clone (signoff lock passed there afterwards); faults 16 of 16, record 21 of 21; own checks 12 of 12; final DEF 83d9aff2 as in 1.1; make views passed"
 r24,2026-12-26,086c56a,release 1.2: make signoff-b0 under the release bars from a fresh clone,16.8,0,6.1,0,0,70188,"SIGNOFF FAIL, 29 passed, failed mutants only; frozen 7 of 7, faults 19 of 19, record 21 of 21; own checks 11 of 11; base layers 15 of 15 equal; final DEFs 83d9aff2 and 81403b7d as in 1.1; make views-b0 passed"
+r25,2026-12-26,8efc38f,mutant check: RTL functions automatic and tests for its survivors,,,,,,,"the command's reader made 32 latches of lane_fold's static functions at 9877ffd (the cause of the BLKANDNBLK stop since r13), none with automatic functions; synthesized netlists unchanged (A0 c8f29ab0, B0 29af5d24); mutants with the 1.2 bench A0 26/30 15/20, B0 26/30 16/20; with the new tests A0 and B0 28/30 20/20; bench 12 of 12, coverage 100%/99.7%, 89.64 GB/s"
