@@ -6,12 +6,12 @@ in two revisions. A0 is the routed block. B0 is a metal-only change of A0's rout
 controller's next stepping, and both are handed over. The chip sees the block through the views
 below, its pins on the north and west edges and its M9 supply straps.
 
-The figures in this document are those of releases 1.1 (commit f2e56d1) and 1.2 (commit 086c56a),
-which build the same layouts. They come from the A0 and B0 layouts of run r17 (commit b291b0b, whose
-layout flow is that of both releases), read from their views, which ``make views`` and
-``make views-b0`` wrote and checked in ``build/flow`` and ``build/b0``. The views built again from
-fresh clones of the 1.2 release commit (runs r23 and r24) gave the same insertion delays and the
-same latest clock to output at SS and FF. Release 1.0 (commit e36d762) had another layout, with the
+The figures in this document are those of releases 1.1 (commit f2e56d1), 1.2 (commit 086c56a) and
+1.3 (commit bddffe4), which build the same layouts. They come from the A0 and B0 layouts of run r17
+(commit b291b0b, whose layout flow is that of these releases), read from their views, which
+``make views`` and ``make views-b0`` wrote and checked in ``build/flow`` and ``build/b0``. The views
+built again from fresh clones of the 1.2 and 1.3 release commits (runs r23, r24, r28 and r30)
+gave the same insertion delays and the same latest clock to output at SS and FF. Release 1.0 (commit e36d762) had another layout, with the
 clock at its registers about 25 ps later. Its figures are in that commit's copy of this document.
 
 Views

@@ -6,8 +6,64 @@ B0, each from a clean checkout to GDS, sign-off and the hand-off views. No relea
 signed off, since the sign-off command's mutant check stopped in its simulator build in every
 release run. The notes of 1.0 to 1.2 blame a mutant on a wide register; that cause was wrong, and
 release 1.3 found and mended the real one, latches that the command's reader made of static
-functions (r25). Every figure below names its run, and ``runs/runs.csv`` gives each run's commit
-and stage.
+functions (r25). Release 1.3 is the first release whose A0 and B0 are signed off. Every figure
+below names its run, and ``runs/runs.csv`` gives each run's commit and stage.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit bddffe4, for A0 and B0. The sign-off command's mutant check now runs: the
+RTL's functions are declared ``automatic`` (commit ccc47a0), since the static functions of
+``lane_fold`` made the command's reader keep 32 latches, which it merged with the lane's input data
+register, and that, not a wide register, had stopped the check's simulator build in every run up
+to 1.2 (r25). The change leaves both synthesized netlists byte for byte the same, so A0 and B0 keep
+the layouts of 1.1. New tests in the main testbench answer the check's survivors (the walk's and
+the flush's steps in every bank, the memories' enables while idle, closes that wait for their
+lookup in every place of the close queue, one performance of a register access), with one more
+planted fault, and both revisions catch 28 of 30 and 20 of 20 mutants. ``signoff/pending`` is
+empty. Both revisions are signed off: A0 on r28 and B0 on r30, each SIGNOFF PASS under the release
+bars with every own check passing.
+
+These runs were made from fresh clones of bddffe4, each with the locked limits beside it, an empty
+``build/`` and an empty HOME:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - Run
+     - Call
+     - Result
+   * - r26
+     - ``make signoff SIGNOFF_ARGS=--release`` (A0), two jobs, beside r27
+     - SIGNOFF FAIL, 29 passed, failed: faults. The machine's disk filled while the check copied
+       the project, so five planted faults did not run and the check itself then failed; the
+       eleven that ran were caught. Lock passed, mutants 28 of 30 and 20 of 20. Own checks 12 of
+       12, views passed.
+   * - r27
+     - ``make signoff-b0 SIGNOFF_ARGS=--release`` (B0), two jobs, beside r26
+     - SIGNOFF FAIL, 30 passed, failed: faults (18 of 20; the other two did not compile while the
+       disk was full). Own checks 11 of 11, views passed. r29 ran the faults check alone in this
+       clone afterwards: 20 of 20.
+   * - r28
+     - r26 again from a new fresh clone, four jobs
+     - SIGNOFF PASS, 30 passed. Faults 17 of 17, mutants 28 of 30 and 20 of 20, record 21 of 21.
+       Own checks 12 of 12, views passed. Final DEF 83d9aff2..., as in 1.1.
+   * - r30
+     - r27 again from a new fresh clone, four jobs
+     - SIGNOFF PASS, 31 passed. Frozen 7 of 7, faults 20 of 20, mutants 28 of 30 and 20 of 20,
+       record 21 of 21. Own checks 11 of 11, the layers below M1 equal to A0's, views passed.
+       Final DEF 81403b7d..., as in 1.1.
+
+The disk had filled with clones of earlier release and CI runs on the same machine, which were
+deleted during r26 and r27. The lock check ran in every clone and passed. The checks that had
+nothing to judge were antenna (the kit has no antenna rules), rebuilt (no view is listed), levels
+(no hardened block) and, for A0, frozen (A0 freezes nothing). Every figure equals 1.2's (README,
+Targets and results). ``make signoff`` and ``make signoff-b0`` without the release bars were not
+run at this commit. A CI run on a clean clone of bddffe4 passed 14 of 14 steps in 981 s.
+
+To build release 1.3, check out bddffe4 and run ``make signoff`` or ``make signoff-b0`` and the
+views.
 
 Release 1.2
 -----------

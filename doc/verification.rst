@@ -343,7 +343,8 @@ and 15 of 20, B0 26 of 30 and 16 of 20) were answered by the checks listed in th
 Each was seen to fail on a mutant or, for the idle check, on the planted fault
 ``bank_memory_always_on``.
 
-With them, A0 and B0 each catch 28 of 30 and 20 of 20 (r25). The two survivors, both in bank 6,
+With them, A0 and B0 each catch 28 of 30 and 20 of 20 (r25, and again in the release runs r28 and
+r30). The two survivors, both in bank 6,
 change no port by the reasoning in r25 (a ``write_error`` that a two-cycle clear always discards,
 and a flush-in-flight term whose kind reads ``FLUSH`` only while the flush holds the bank busy), so
 no test was written for them, and the bars allow for them. The check runs in CI for both revisions

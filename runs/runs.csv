@@ -24,3 +24,8 @@ r22,2026-12-26,8602fcc,model and bench: race trials of two lanes at one entry; t
 r23,2026-12-26,086c56a,release 1.2: make signoff of A0 under the release bars from a fresh clone,16.8,0,6.1,0,0,70188,"SIGNOFF FAIL, 28 passed, failed mutants only (tool row, same Verilator error), lock not applicable in the clone (signoff lock passed there afterwards); faults 16 of 16, record 21 of 21; own checks 12 of 12; final DEF 83d9aff2 as in 1.1; make views passed"
 r24,2026-12-26,086c56a,release 1.2: make signoff-b0 under the release bars from a fresh clone,16.8,0,6.1,0,0,70188,"SIGNOFF FAIL, 29 passed, failed mutants only; frozen 7 of 7, faults 19 of 19, record 21 of 21; own checks 11 of 11; base layers 15 of 15 equal; final DEFs 83d9aff2 and 81403b7d as in 1.1; make views-b0 passed"
 r25,2026-12-26,8efc38f,mutant check: RTL functions automatic and tests for its survivors,,,,,,,"the command's reader made 32 latches of lane_fold's static functions at 9877ffd (the cause of the BLKANDNBLK stop since r13), none with automatic functions; synthesized netlists unchanged (A0 c8f29ab0, B0 29af5d24); mutants with the 1.2 bench A0 26/30 15/20, B0 26/30 16/20; with the new tests A0 and B0 28/30 20/20; bench 12 of 12, coverage 100%/99.7%, 89.64 GB/s"
+r26,2026-12-26,bddffe4,release 1.3: make signoff of A0 under the release bars from a fresh clone with the locked limits beside it,16.8,0,6.1,0,0,70188,"SIGNOFF FAIL, 29 passed, failed faults only: the machine's disk was full, five planted faults could not be copied and the check itself then failed (11 of 17 caught, none missed); lock passed; mutants 28/30 20/20; own checks 12 of 12; final DEF 83d9aff2; make views passed"
+r27,2026-12-26,bddffe4,release 1.3: make signoff-b0 under the release bars from a fresh clone with the locked limits beside it,16.8,0,6.1,0,0,70188,"SIGNOFF FAIL, 30 passed, failed faults only: 18 of 20 caught, the other two did not compile while the disk was full; lock, frozen 7 of 7, mutants 28/30 20/20; own checks 11 of 11; final DEFs 83d9aff2 and 81403b7d; make views-b0 passed"
+r28,2026-12-26,bddffe4,release 1.3: make signoff of A0 under the release bars from a new fresh clone (r26 again),16.8,0,6.1,0,0,70188,"SIGNOFF PASS, 30 passed (N/A: frozen, antenna, rebuilt, levels); lock passed, mutants 28/30 20/20, faults 17 of 17, record 21 of 21; own checks 12 of 12; final DEF 83d9aff2; make views passed; 6,537 s on four jobs"
+r29,2026-12-26,bddffe4,B0 faults check alone in r27's clone on the freed disk,,,,,,,"PASS, 20 of 20 planted faults caught (960 s); not a whole run"
+r30,2026-12-26,bddffe4,release 1.3: make signoff-b0 under the release bars from a new fresh clone (r27 again),16.8,0,6.1,0,0,70188,"SIGNOFF PASS, 31 passed (N/A: antenna, rebuilt, levels); lock passed, frozen 7 of 7, mutants 28/30 20/20, faults 20 of 20, record 21 of 21; own checks 11 of 11; base layers 15 of 15 equal; final DEFs 83d9aff2 and 81403b7d; make views-b0 passed"
