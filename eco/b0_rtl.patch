@@ -2,7 +2,7 @@ B0 revision of the RTL under SCRUB_B0; apply with patch -p1 at the repository ro
 
 --- a/rtl/lane.v
 +++ b/rtl/lane.v
-@@ -42,7 +42,11 @@
+@@ -43,7 +43,11 @@
  // Ready towards the DMA engine
  // The threshold compare stays a separate cone on the count bits, because the B0 respin changes it.
  wire [3:0] close_count;
@@ -14,7 +14,7 @@ B0 revision of the RTL under SCRUB_B0; apply with patch -p1 at the repository ro
  
  reg ready;
  reg ready_prev;
-@@ -61,7 +65,11 @@
+@@ -62,7 +66,11 @@
  
  // Input registers at the pins
  // B0 moves the second input of this gate from ready to ready_prev.
@@ -28,7 +28,7 @@ B0 revision of the RTL under SCRUB_B0; apply with patch -p1 at the repository ro
  clock_gate u_gate_input (
 --- a/rtl/csr.v
 +++ b/rtl/csr.v
-@@ -208,6 +208,20 @@
+@@ -210,6 +210,20 @@
      end
  end
  
@@ -49,7 +49,7 @@ B0 revision of the RTL under SCRUB_B0; apply with patch -p1 at the repository ro
  // Retired entries, counted in a low half whose carry enters the high half a cycle later. A read adds the
  // carry that is still on its way, so it sees the exact count.
  reg [3:0] retire_count;
-@@ -296,6 +310,9 @@
+@@ -298,6 +312,9 @@
          if (sample_word == WORD_LANE_DROPS + l[9:0])
              read_value = drop_count[32*l +: 32];
      end

@@ -168,6 +168,10 @@ wire issue_next_valid = ~clear & (move | issue_stays);
 wire [3:0] issue_next_count = move ? 4'd1 : issue_count + {3'd0, absorb};
 wire read_next_valid = ~clear & (issue_go | step_go);
 wire write_next_valid = ~clear & read_valid;
+// Idle leaves out walk steps: they carry no update, and a step that reports shows in the report slot.
+// A flush step is covered by busy.
+wire update_next_valid = ~clear & issue_go;
+wire write_update_next = ~clear & read_update;
 
 // Ready promises that the input stage empties at the next edge, which needs to know a cycle ahead
 // whether it will merge. The update before it is in the issue stage or moving there, so an accepted
@@ -347,7 +351,7 @@ always @(posedge bank_clk) begin
     end else begin
         ready_reg <= ready_next;
         busy_reg <= busy_next;
-        idle_reg <= ~(upd_valid | input_next_valid | issue_next_valid | read_next_valid | write_next_valid | head_next_valid | busy_next);
+        idle_reg <= ~(upd_valid | input_next_valid | issue_next_valid | update_next_valid | write_update_next | head_next_valid | busy_next);
         retire_reg <= ~clear & write_retire;
         clearing <= clearing_next;
         flushing <= flushing_next;

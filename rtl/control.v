@@ -15,6 +15,7 @@ module control #(
     input  wire [7:0] bank_busy,
     output wire hold,
     output wire discard,
+    output wire discard_start,
     output wire bank_clear,
     output wire bank_flush,
     output wire clear_running,
@@ -33,6 +34,7 @@ reg [2:0] count;
 reg clear_start;
 reg flush_start;
 reg [7:0] bank_seen;
+reg clear_begun;
 
 wire all_idle = (&lane_idle) & crossbar_idle & (&bank_idle);
 wire banks_done = (&bank_seen) & ~(|bank_busy);
@@ -40,6 +42,12 @@ wire banks_done = (&bank_seen) & ~(|bank_busy);
 // A clear discards for two cycles before the banks start. A flush waits for eight quiet cycles in a row,
 // because a beat that transferred as lane_ready fell shows in the lane's idle only a few cycles later.
 wire [2:0] settle_last = clearing ? 3'd1 : 3'd7;
+
+// Marks the first cycle of a clear, also of one started again during a clear, so that the lanes
+// invalidate their kept map entries once and a lookup answered later in the clear fills its context.
+always @(posedge clk) begin
+    clear_begun <= rst | clear_cmd;
+end
 
 always @(posedge clk) begin
     if (rst) begin
@@ -100,6 +108,7 @@ end
 
 assign hold = clearing | flushing;
 assign discard = clearing;
+assign discard_start = clear_begun;
 assign bank_clear = clear_start;
 assign bank_flush = flush_start;
 assign clear_running = clearing;

@@ -157,20 +157,22 @@ always @(posedge clk) begin
 end
 
 // Plain read/write registers
+// The map address and write data are not reset, like the map memories, so a map write that a core reset
+// catches, and performed again after it, writes the word that it was aimed at.
 reg [15:0] walk_interval_value;
 reg [8:0] map_address;
 reg [31:0] map_data_low;
 reg [31:0] map_data_high;
 
 always @(posedge clk) begin
-    if (rst) begin
+    if (rst)
         walk_interval_value <= 16'd0;
-        map_address <= 9'd0;
-        map_data_low <= 32'd0;
-        map_data_high <= 32'd0;
-    end else if (write_strobe) begin
-        if (sample_word == WORD_WALK_INTERVAL)
-            walk_interval_value <= sample_data[15:0];
+    else if (write_strobe & (sample_word == WORD_WALK_INTERVAL))
+        walk_interval_value <= sample_data[15:0];
+end
+
+always @(posedge clk) begin
+    if (write_strobe) begin
         if (sample_word == WORD_MAP_ADDR)
             map_address <= sample_data[8:0];
         if (sample_word == WORD_MAP_WDATA_LO)

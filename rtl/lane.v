@@ -16,6 +16,7 @@ module lane #(
     output wire         lane_ready,
     input  wire         hold,
     input  wire         discard,
+    input  wire         discard_start,
     output wire         map_req_valid,
     input  wire         map_req_ready,
     output wire [5:0]   map_req_drive,
@@ -120,7 +121,10 @@ end
 assign idle = lane_idle;
 
 // Discard and map replies
+// discard_first is high in the first cycle of discarding, and again when a clear starts anew during one.
+// The control's start pulse is missed while this lane's gate is shut, and the rising discard then marks it.
 reg discarding;
+reg discard_first;
 reg response_valid;
 reg [3:0] response_context;
 reg [11:0] response_entry;
@@ -128,9 +132,11 @@ reg [11:0] response_entry;
 always @(posedge clk_lane) begin
     if (rst) begin
         discarding <= 1'b0;
+        discard_first <= 1'b0;
         response_valid <= 1'b0;
     end else begin
         discarding <= discard;
+        discard_first <= discard_start | (discard & ~discarding);
         response_valid <= map_rsp_valid;
     end
 end
@@ -177,6 +183,7 @@ lane_context #(
     .rst(rst),
     .scan_en(scan_en),
     .discarding(discarding),
+    .discard_first(discard_first),
     .input_valid(input_valid),
     .input_drive(input_tag[39:34]),
     .input_sector(input_tag[9:3]),

@@ -11,6 +11,7 @@ module lane_context #(
     input  wire         rst,
     input  wire         scan_en,
     input  wire         discarding,
+    input  wire         discard_first,
     input  wire         input_valid,
     input  wire [5:0]   input_drive,
     input  wire [6:0]   input_sector,
@@ -275,13 +276,14 @@ generate
                 row_state <= row;
         end
 
-        // A reply fills the context even during a discard, and an invalidate in the same cycle wins
+        // The first cycle of a discard invalidates the kept entry. A reply fills the context, also later in
+        // the discard, and an invalidate in the same cycle wins.
         always @(posedge clk) begin
             if (rst)
                 valid_state <= 1'b0;
             else if (answered)
-                valid_state <= ~map_invalidate;
-            else if ((here & start) | map_invalidate | discarding)
+                valid_state <= ~(map_invalidate | discard_first);
+            else if ((here & start) | map_invalidate | discard_first)
                 valid_state <= 1'b0;
         end
 

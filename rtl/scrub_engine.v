@@ -85,6 +85,7 @@ wire csr_active;
 wire control_active;
 wire hold;
 wire discard;
+wire discard_start;
 wire bank_clear;
 wire bank_flush;
 
@@ -144,6 +145,7 @@ generate
             .lane_ready(lane_ready[l]),
             .hold(hold),
             .discard(discard),
+            .discard_start(discard_start),
             .map_req_valid(map_req_valid[l]),
             .map_req_ready(map_req_ready[l]),
             .map_req_drive(map_req_drive[6*l +: 6]),
@@ -348,6 +350,7 @@ control #(
     .bank_busy(bank_busy),
     .hold(hold),
     .discard(discard),
+    .discard_start(discard_start),
     .bank_clear(bank_clear),
     .bank_flush(bank_flush),
     .clear_running(clear_running),
