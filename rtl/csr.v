@@ -300,9 +300,10 @@ always @* begin
     end
 end
 
+// A write returns 0, so that no map staging register is seen before it is written
 always @(posedge clk) begin
     if (decode & ~map_start)
-        read_data <= read_value;
+        read_data <= sample_write ? 32'd0 : read_value;
     else if (map_finish & ~map_pending_write)
         read_data <= (sample_word == WORD_MAP_RDATA_HI) ? map_rdata[63:32] : map_rdata[31:0];
 end
