@@ -419,27 +419,66 @@ if {$set_net eq "" || $no_write_net eq "" || $run_net eq ""} {
   error "eco: the terms of u_csr.status\[0\] are not as expected"
 }
 
-# Status write decode: an OR4 of no STATUS word, map pending, no access and no write
+# Status write decode: an OR4 of no STATUS word, map pending, no access and no write, or an OR2 of no
+# STATUS word and the inverted write strobe, an AND3 of write, no map pending and access, which the
+# map staging registers share
 set access [find_inst {u_csr.access$_DFFE_PP_}]
 set map_pending [find_inst {u_csr.map_pending$_DFFE_PP_}]
 set sample_write [find_inst {u_csr.sample_write$_DFFE_PP_}]
 set write_gate [lindex [source_of $no_write_net] 0]
-if {![string match OR4* [master_of $write_gate]] || [lindex [source_of $no_write_net] 1] != 0} {
-  error "eco: the status write term of u_csr.status\[0\] is not an OR4"
+if {[lindex [source_of $no_write_net] 1] != 0} {
+  error "eco: the status write term of u_csr.status\[0\] is inverted"
 }
 set not_status_word_net ""
 set no_access_net ""
 set map_pending_net ""
-foreach iterm [$write_gate getITerms] {
-  if {![$iterm isInputSignal]} continue
-  set net [$iterm getNet]
-  if {[source_is $net $access 0]} {
-    set no_access_net $net
-  } elseif {[source_is $net $map_pending 1]} {
-    set map_pending_net $net
-  } elseif {![source_is $net $sample_write 0]} {
-    set not_status_word_net $net
+if {[string match OR4* [master_of $write_gate]]} {
+  foreach iterm [$write_gate getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {[source_is $net $access 0]} {
+      set no_access_net $net
+    } elseif {[source_is $net $map_pending 1]} {
+      set map_pending_net $net
+    } elseif {![source_is $net $sample_write 0]} {
+      set not_status_word_net $net
+    }
   }
+} elseif {[string match OR2* [master_of $write_gate]]} {
+  set strobe_expected [lsort [list [list $sample_write 1] [list $map_pending 0] [list $access 1]]]
+  set strobe_found 0
+  foreach iterm [$write_gate getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    lassign [source_of $net] driver parity
+    set terms {}
+    if {$driver ne "" && [string match AND3* [master_of $driver]] && $parity == 1} {
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          lappend terms [source_of [$input getNet]]
+        }
+      }
+    }
+    if {[lsort $terms] eq $strobe_expected} {
+      incr strobe_found
+    } else {
+      set not_status_word_net $net
+    }
+  }
+  if {$strobe_found != 1} {
+    error "eco: the status write term of u_csr.status\[0\] has no inverted write strobe"
+  }
+  # The decode takes no access from the flop's own output and map pending from an inverter on it
+  set no_access_net [[$access findITerm QN] getNet]
+  foreach iterm [[[$map_pending findITerm QN] getNet] getITerms] {
+    set net [output_net [$iterm getInst]]
+    if {$net ne "NULL" && [source_is $net $map_pending 1]} {
+      set map_pending_net $net
+      break
+    }
+  }
+} else {
+  error "eco: the status write term of u_csr.status\[0\] is neither an OR4 nor an OR2"
 }
 set word_support [support_of $not_status_word_net]
 if {$no_access_net eq "" || $map_pending_net eq "" || [llength $word_support] != 10
