@@ -133,8 +133,9 @@ Ports
 Test ports
 ----------
 
-``scan_en`` and ``scan_mode`` are 0 in functional operation. They change only while both clocks are
-stopped or run at the scan shift rate of 100 MHz, so a change of ``scan_en`` is followed by at least
+``scan_en`` and ``scan_mode`` are 0 in functional operation. In functional mode both clocks run, and
+they stop only together. ``scan_en`` and ``scan_mode`` change only while both clocks are stopped or
+run at the scan shift rate of 100 MHz, so a change of ``scan_en`` is followed by at least
 10 ns before the next ``clk_core`` edge. The flow's constraints rest on this rule: they give the
 paths from ``scan_en`` two core periods (1.43 ns), which the 10 ns covers.
 
@@ -278,8 +279,8 @@ queues fill and ``lane_ready`` falls. No report is dropped.
      - Q accumulator not zero (mismatch and count error; 0 otherwise)
    * - [59:56]
      - count
-     - Member count: 10 for a mismatch, the count reached for a count error, the dropped
-       update's count for a collision, the entry's count for an incomplete entry
+     - Member count: 10 for a mismatch, the count reached for a count error (15 if it is higher),
+       the dropped update's count for a collision, the entry's count for an incomplete entry
    * - [55:34]
      - reserved
      - 0
@@ -336,7 +337,8 @@ The hash is one to one, so a report can give the identity back from bank, addres
    * - Entry
      - Outcome
    * - free (count 0)
-     - Opens with the update's P, Q and count.
+     - Opens with the update's P, Q and count. A merged update of ten or more acts as on an open
+       entry of its tag.
    * - open, same tag
      - P and Q are XORed, counts are added. At exactly ten the entry retires: it is freed,
        ``RETIRED`` counts it, and if P or Q is not zero a mismatch is reported with both flags.
@@ -374,12 +376,17 @@ An entry that can no longer reach ten is reclaimed by the ageing walk or by a fl
 as incomplete with the entry's count and free it.
 
 * Ageing walk: with ``WALK_INTERVAL`` = N > 0 each bank visits one state word every N cycles, in
-  address order, on a cycle in which its port is free. Every update sets the entry's touched bit.
-  A visit to an open entry clears a set touched bit, and reports and frees an entry whose bit is
-  clear. An entry untouched for between one and two whole walks (256 N to 512 N cycles) is reported.
+  address order, on a cycle in which its port is free. At N = 1 it visits two words every three
+  cycles, and one every two cycles while it visits open entries. Every update that opens or adds to
+  an entry sets its touched bit. A visit to an open entry clears a set touched bit, and reports and
+  frees an entry whose bit is clear. An entry untouched for between one and two whole walks is
+  reported (256 N to 512 N cycles, 384 to 1,024 at N = 1).
 * Flush (``COMMAND`` bit 1): the lanes stop taking beats, every closed sector that was accepted is
   carried to its bank, and then every open entry of every bank is reported as incomplete and freed.
   Sectors still open in the contexts stay open. ``lane_ready`` returns when the flush has ended.
+
+A scrub pass ends with a flush. Firmware then writes ``WALK_INTERVAL`` = 0, so that the arrays are
+idle until the next pass.
 
 Map
 ---
@@ -402,8 +409,8 @@ lookup outstanding at most.
 
 Firmware loads the map only while the lanes are quiet and no lookup is outstanding, for example
 after a flush. Every map write also invalidates the entries kept in all contexts, so the next
-beat 0 of each context makes a new lookup. A lookup that meets a map write returns the old or the
-new word; the order is free.
+beat 0 of each context makes a new lookup. A sector open at a map write closes with the entry that
+it opened with. A lookup that meets a map write returns the old or the new word; the order is free.
 
 Lookup timing
 ~~~~~~~~~~~~~
@@ -418,7 +425,7 @@ The latest cycle in which the lookup is sent is s+5, or one spacing after the la
 the lane's previous lookup if that is later. Each lookup of a lower context that the lane starts no
 later than five cycles before that cycle may go first and moves it one spacing later. The reply is
 certain four cycles after the latest send cycle, plus ``LANES`` - 1 cycles that the other lanes can
-take at the memory and one cycle for each started 32 cycles of the wait, which a register access to
+take at the memory and one cycle for each started 32 cycles from cycle s, which register accesses to
 the map can take.
 
 A beat 0 of another drive or row in a context whose lookup is under way meets one of these
@@ -452,16 +459,17 @@ engine raises ``csr_ack`` when the access is done, with read data on ``csr_rdata
 request may start once ``csr_ack`` is low.
 
 The registers live in the core domain. The request crosses with a two-flop synchronizer, the held
-address and data are sampled after it, and the acknowledge crosses back the same way. An access
-takes about 28 ns from ``csr_req`` to ``csr_ack`` (between five and six ``clk_csr`` cycles), and a
-map read about 35 ns. The core performs each access once: a write takes effect, and a read takes its
-value, at least two ``clk_csr`` cycles before ``csr_ack`` rises, the time that the acknowledge takes
-to cross back.
+address and data are sampled after it, and the acknowledge crosses back the same way. An access,
+a map access included, takes five or six ``clk_csr`` cycles from ``csr_req`` to ``csr_ack``. The
+core performs each access once, except across a core reset (see `Resets`_). A write takes effect,
+and a read takes its value, at least two ``clk_csr`` cycles before ``csr_ack`` rises, the time that
+the acknowledge takes to cross back.
 
 Registers
 ~~~~~~~~~
 
-Addresses are byte addresses. Unlisted addresses read 0 and ignore writes.
+Addresses are byte addresses. Unlisted addresses, and bits outside a register's listed fields, read
+0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -479,13 +487,13 @@ Addresses are byte addresses. Unlisted addresses read 0 and ignore writes.
      - ``COMMAND``
      - RW
      - Write: bit 0 starts a clear, bit 1 starts a flush. Read: bit 0 clear or initialization
-       running, bit 1 flush running. Other bits read 0.
+       running, bit 1 flush running.
    * - 0x008
      - ``STATUS``
      - W1C
      - Sticky bits, set by hardware, cleared by writing 1: bit 0 mismatch reported, bit 1
        collision reported, bit 2 count error reported, bit 3 incomplete reported, bit 4 a lane
-       dropped a beat or sector. In A0 bits [31:5] are reserved and read 0.
+       counted a drop in ``LANE_DROPS``. In A0 bits [31:5] are reserved and read 0.
 
        B0 adds bit 5, P and Q mismatch reported, and bits [31:6] are reserved. Bit 5 is set when
        a mismatch report with both ``p`` and ``q`` set enters the report queue, the event that
@@ -532,13 +540,16 @@ Addresses are byte addresses. Unlisted addresses read 0 and ignore writes.
      - RO
      - Bits [63:32] of the map word at ``MAP_ADDR``, read from the memory by this access
 
-All registers reset to 0 except ``ID``. The map memories are not reset.
+A core reset returns every register to 0 except ``ID`` and the map staging registers ``MAP_ADDR``,
+``MAP_WDATA_LO`` and ``MAP_WDATA_HI``. These keep their value through either reset, and after
+power-up they hold no defined value until they are written. The map memories are not reset.
 
 A register write and a hardware update of the same register in the same cycle resolve as follows. In
 ``STATUS`` a bit that hardware sets stays set, whatever the write. A counter written in the same
 cycle as it counts reads 1 afterwards (the write clears it, the event is counted). A clear command
 during a flush stops the flush: the entries not yet flushed are freed without reports. A clear
-command during a clear starts it again. A flush command during a clear or a flush is ignored.
+command during a clear starts it again. A flush command during a clear or a flush is ignored, and a
+write with both bits set starts a clear alone.
 
 Clear and initialization
 ------------------------
@@ -546,15 +557,20 @@ Clear and initialization
 After ``rst_core_n`` ends, and when firmware writes ``COMMAND`` bit 0, the engine initializes:
 
 1. ``lane_ready`` falls.
-2. Every context is closed and its kept map entry invalidated, and every sector in the close queues,
-   update queues, multiply stages, crossbar and bank input stages is discarded.
+2. Every context is closed, and every sector in the close queues, update queues, multiply stages,
+   crossbar and bank input stages is discarded. The map entries kept in the contexts are invalidated
+   as the clear begins, also when a clear command starts it again.
 3. Each bank writes all 256 state words free, which takes 256 cycles. P and Q words need no
    clearing, because the first member of an entry writes its product instead of XORing it.
 4. ``lane_ready`` rises again, and ``COMMAND`` bit 0 reads 0.
 
-Reports already made stay in the report queue and leave as usual. A map lookup outstanding at a
-clear still returns and fills its context. A beat that transfers while the clear begins is
-discarded.
+A clear holds ``lane_ready`` low for about 262 ``clk_core`` cycles. After a core reset
+``lane_ready`` rises about 267 ``clk_core`` cycles after ``rst_core_n`` rises.
+
+A beat that transfers at the edge at which ``lane_ready`` falls for a clear, or at the edge before
+it (in B0 also at the edge after it), is discarded without a count. Earlier beats are handled as
+usual before the contexts close. Reports already made stay in the report queue and leave as usual.
+A map lookup outstanding at a clear still returns and fills its context.
 
 Resets
 ------
@@ -575,13 +591,14 @@ during a reset.
        register handshake. Initialization follows the release.
      - ``lane_ready`` low from the second ``clk_core`` edge after assertion until the
        initialization has ended. ``rpt_valid`` low from the fifth ``clk_core`` edge after
-       assertion, so a report that was on offer is withdrawn and lost. A register request waits until the core is out of reset, and is then performed;
-       an access that had not been acknowledged before the reset is performed after it.
+       assertion, so a report that was on offer is withdrawn and lost. A register request waits
+       until the core is out of reset (see below).
    * - ``rst_csr_n``
      - The ``clk_csr`` side of the register handshake
      - ``csr_ack`` low from the first ``clk_csr`` edge of the reset. An access in flight is
-       abandoned; a write that had reached the core domain has taken effect. The core domain
-       notices the request fall and finishes its side.
+       abandoned, and a write that had reached the core domain has taken effect. The core domain
+       notices the request fall and finishes its side. A request still high when the reset ends
+       is taken as a new access.
 
 ``lane_ready`` is reset two stages earlier in the reset tree than the rest of the lane, so no beat
 transfers to lane logic that is in reset. No port accepts a transfer while the logic behind it is in
@@ -600,7 +617,11 @@ Minimum lengths:
 
 The core reset is also synchronized onto ``clk_csr``. From the moment ``rst_core_n`` falls until one
 ``clk_csr`` edge after its synchronized release, the ``clk_csr`` side takes no acknowledge from the
-core, so an access that the reset wiped is performed again rather than acknowledged.
+core. An access that had not been acknowledged when the core reset began is therefore performed
+again after it, also when the core had already performed it. The repeat leaves what one performance
+would, because the reset returns the registers that a write changes to their reset values, except
+the map staging registers, which keep the address and data. A repeated map write writes the same
+word with the same data again.
 
 The two resets may be asserted and released in any order and at any time relative to each other and
 to a transfer.

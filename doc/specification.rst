@@ -199,7 +199,7 @@ gate is open whenever a lane or bank is busy, so their events always find it ope
 
 Each bank's walk timer (a 16-bit counter and its "step due" bit) also sits on the ungated branch,
 beside the enable register. Behind the bank gate it would hold all eight gates open whenever
-``WALK_INTERVAL`` is not zero, and firmware may leave the walk on between passes.
+``WALK_INTERVAL`` is not zero.
 
 ``clk_csr`` has one domain of a few hundred flops with no gate.
 
