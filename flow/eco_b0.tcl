@@ -419,72 +419,49 @@ if {$set_net eq "" || $no_write_net eq "" || $run_net eq ""} {
   error "eco: the terms of u_csr.status\[0\] are not as expected"
 }
 
-# Status write decode: an OR4 of no STATUS word, map pending, no access and no write, or an OR2 of no
-# STATUS word and the inverted write strobe, an AND3 of write, no map pending and access, which the
-# map staging registers share
+# Status write decode
+# Synthesis shapes the decode differently from one netlist to the next (an OR4 of no STATUS word, map
+# pending, no access and no write, an OR2 of the word compare and the inverted strobe, or a NAND2 of
+# both). Its gate combines the STATUS word compare, the one input whose support is the ten sample_word
+# flops, with the strobe: true inputs at a NAND or AND, inverted ones at an OR or NOR.
 set access [find_inst {u_csr.access$_DFFE_PP_}]
 set map_pending [find_inst {u_csr.map_pending$_DFFE_PP_}]
 set sample_write [find_inst {u_csr.sample_write$_DFFE_PP_}]
-set write_gate [lindex [source_of $no_write_net] 0]
-if {[lindex [source_of $no_write_net] 1] != 0} {
-  error "eco: the status write term of u_csr.status\[0\] is inverted"
+lassign [source_of $no_write_net] write_gate write_parity
+if {$write_gate eq "" || $write_parity != 0} {
+  error "eco: the status write term of u_csr.status\[0\] does not come straight from a gate"
 }
-set not_status_word_net ""
-set no_access_net ""
-set map_pending_net ""
-if {[string match OR4* [master_of $write_gate]]} {
-  foreach iterm [$write_gate getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set net [$iterm getNet]
-    if {[source_is $net $access 0]} {
-      set no_access_net $net
-    } elseif {[source_is $net $map_pending 1]} {
-      set map_pending_net $net
-    } elseif {![source_is $net $sample_write 0]} {
-      set not_status_word_net $net
-    }
-  }
-} elseif {[string match OR2* [master_of $write_gate]]} {
-  set strobe_expected [lsort [list [list $sample_write 1] [list $map_pending 0] [list $access 1]]]
-  set strobe_found 0
-  foreach iterm [$write_gate getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set net [$iterm getNet]
-    lassign [source_of $net] driver parity
-    set terms {}
-    if {$driver ne "" && [string match AND3* [master_of $driver]] && $parity == 1} {
-      foreach input [$driver getITerms] {
-        if {[$input isInputSignal]} {
-          lappend terms [source_of [$input getNet]]
-        }
-      }
-    }
-    if {[lsort $terms] eq $strobe_expected} {
-      incr strobe_found
-    } else {
-      set not_status_word_net $net
-    }
-  }
-  if {$strobe_found != 1} {
-    error "eco: the status write term of u_csr.status\[0\] has no inverted write strobe"
-  }
-  # The decode takes no access from the flop's own output and map pending from an inverter on it
-  set no_access_net [[$access findITerm QN] getNet]
-  foreach iterm [[[$map_pending findITerm QN] getNet] getITerms] {
-    set net [output_net [$iterm getInst]]
-    if {$net ne "NULL" && [source_is $net $map_pending 1]} {
-      set map_pending_net $net
-      break
-    }
-  }
-} else {
-  error "eco: the status write term of u_csr.status\[0\] is neither an OR4 nor an OR2"
+switch -glob [master_of $write_gate] {
+  NAND* { set word_true 1 }
+  OR* { set word_true 0 }
+  default { error "eco: the status write term of u_csr.status\[0\] comes from [master_of $write_gate]" }
 }
-set word_support [support_of $not_status_word_net]
-if {$no_access_net eq "" || $map_pending_net eq "" || [llength $word_support] != 10
-    || [llength [lsearch -all -glob $word_support {u_csr.sample_word*}]] != 10} {
-  error "eco: the status write term of u_csr.status\[0\] is not as expected"
+set word_net ""
+foreach iterm [$write_gate getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set support [support_of [$iterm getNet]]
+  if {[llength $support] == 10 && [llength [lsearch -all -glob $support {u_csr.sample_word*}]] == 10} {
+    if {$word_net ne ""} {
+      error "eco: two inputs of the status write term compare the word"
+    }
+    set word_net [$iterm getNet]
+  }
 }
+if {$word_net eq ""} {
+  error "eco: the status write term of u_csr.status\[0\] has no word compare"
+}
+set write_support [support_of $no_write_net]
+foreach register {access map_pending sample_write} {
+  if {[lsearch -glob $write_support [string cat u_csr. $register {$*}]] < 0} {
+    error "eco: the status write term of u_csr.status\[0\] does not depend on u_csr.$register"
+  }
+}
+if {[llength $write_support] != 13} {
+  error "eco: the status write term of u_csr.status\[0\] depends on [llength $write_support] flops, not 13"
+}
+set no_access_net [[$access findITerm QN] getNet]
+set no_map_pending_net [[$map_pending findITerm QN] getNet]
+set no_write_flop_net [[$sample_write findITerm QN] getNet]
 
 set report_0_n [[[find_inst {u_csr.last_report[0]$_DFFE_PP_}] findITerm QN] getNet]
 set report_1_n [[[find_inst {u_csr.last_report[1]$_DFFE_PP_}] findITerm QN] getNet]
@@ -524,25 +501,51 @@ reconnect $gate A2 $run_net
 set d_net [drive_new_net $gate Y eco_b0_status_pq_d]
 reconnect $flop D $d_net
 
-# Read path: read_data[5] also loads 1 when an access decodes STATUS with the bit set. Such an access loads
-# the read value, never map data, so the term can be ORed after the register's own load select. The gates
-# come from the set nearest read_data[5], which lies a few squares from the status register.
+# Read path: read_data[5] also loads 1 when a read decodes STATUS with the bit set. Such a read loads the
+# read value, never map data, and a write loads 0, so the term can be ORed after the register's own load
+# select once it is qualified by access, no map pending and no write. The gates come from the set
+# nearest read_data[5].
 set read_set [spare_set_near $read_5 0]
 puts "eco: read path of bit 5, spare set $read_set"
+if {$word_true} {
+  set gate [take_spare $read_set INV* $read_5 "status_pq read, word compare inverted"]
+  reconnect $gate A $word_net
+  set not_status_word_net [drive_new_net $gate Y eco_b0_status_pq_not_word]
+} else {
+  set not_status_word_net $word_net
+}
+
 set gate [take_spare $read_set NOR2* $read_5 "status_pq read, STATUS word"]
 reconnect $gate A $not_status_word_net
 reconnect $gate B $bit_n
 set read_word_net [drive_new_net $gate Y eco_b0_status_pq_read_word]
 
-set gate [take_spare $read_set NOR2* $read_5 "status_pq read, decode"]
+set gate [take_spare $read_set INV* $read_5 "status_pq read, access"]
 reconnect $gate A $no_access_net
-reconnect $gate B $map_pending_net
-set decode_net [drive_new_net $gate Y eco_b0_status_pq_decode]
+set access_net [drive_new_net $gate Y eco_b0_status_pq_access]
+
+set gate [take_spare $read_set NAND2* $read_5 "status_pq read, no decode"]
+reconnect $gate A $access_net
+reconnect $gate B $no_map_pending_net
+set no_decode_net [drive_new_net $gate Y eco_b0_status_pq_no_decode]
+
+# OAI21 with both A inputs on one net serves as NAND2, AOI21 so as NOR2
+set gate [take_spare $read_set OAI21* $read_5 "status_pq read, no read of the word"]
+reconnect $gate A1 $read_word_net
+reconnect $gate A2 $read_word_net
+reconnect $gate B $no_write_flop_net
+set no_read_word_net [drive_new_net $gate Y eco_b0_status_pq_no_read_word]
+
+set gate [take_spare $read_set AOI21* $read_5 "status_pq read, term"]
+reconnect $gate A1 $no_read_word_net
+reconnect $gate A2 $no_read_word_net
+reconnect $gate B $no_decode_net
+set read_term_net [drive_new_net $gate Y eco_b0_status_pq_read_term]
 
 set read_d_net [[$read_5 findITerm D] getNet]
 set gate [take_spare $read_set AO22* $read_5 "status_pq read, OR into bit 5"]
-reconnect $gate A1 $read_word_net
-reconnect $gate A2 $decode_net
+reconnect $gate A1 $read_term_net
+reconnect $gate A2 $read_term_net
 reconnect $gate B1 $read_d_net
 reconnect $gate B2 $read_d_net
 set read_net [drive_new_net $gate Y eco_b0_read_data_5_d]
