@@ -225,10 +225,12 @@ check-spares: $(CHECK_LAYOUT)/final.odb
 POWER_LAYOUT ?= $(CHECK_LAYOUT)
 idle-power: $(POWER_LAYOUT)/final.odb $(POWER_LAYOUT)/final.v
 	NETLIST=$(POWER_LAYOUT)/final.v OUT=$(CHECK_OUT)/idle_power $(idle_power_run)
-	POWER_DB=$(POWER_LAYOUT)/final.odb POWER_OUT=$(CHECK_OUT)/idle_power \
-	  $(layout_run) -log $(CHECK_OUT)/idle_power/power.log scripts/idle_power.tcl > /dev/null \
-	  || { tail -5 $(CHECK_OUT)/idle_power/power.log; exit 1; }
-	@cat $(CHECK_OUT)/idle_power/report.txt
+	@rm -f $(CHECK_OUT)/idle_power/report_*.txt; status=0; for corner in SS FF; do \
+	  POWER_CORNER=$$corner POWER_DB=$(POWER_LAYOUT)/final.odb POWER_OUT=$(CHECK_OUT)/idle_power \
+	    $(layout_run) -log $(CHECK_OUT)/idle_power/power_$$corner.log scripts/idle_power.tcl > /dev/null \
+	    || { tail -5 $(CHECK_OUT)/idle_power/power_$$corner.log; status=1; }; \
+	  cat $(CHECK_OUT)/idle_power/report_$$corner.txt 2>/dev/null || status=1; echo; \
+	done; exit $$status
 
 # Scan shift simulation through every chain of the final netlist
 scan-shift: $(CHECK_LAYOUT)/final.v

@@ -36,7 +36,8 @@ report or a read of ``RETIRED``, ``LANE_DROPS`` or ``STATUS`` rules out:
   busy or opens a sector. The model keeps both from nine cycles after the lookup's beat 0 until the
   reply is certain, by the interface document's rule, which it follows with the lane's lookups that
   it has seen.
-* The walk reports an untouched entry between 256 N and 512 N cycles after its last update. The
+* The walk reports an untouched entry between 256 N and 512 N cycles after its last update (384 to
+  1,024 cycles at N = 1). The
   model accepts the report anywhere in that window (with 64 cycles of slack below and 96 above) and
   requires it after the window.
 * Sectors that closed shortly before a clear may or may not reach their banks. Their reports are
@@ -437,16 +438,18 @@ figures and ends with PASS or FAIL, and a check that cannot read its input fails
        square. The B0 status flop must stay on the free clock, taken or not.
    * - ``idle-power``
      - The workload run on the final netlist (it must pass the testbench), with the switching
-       activity of its full-load and idle windows. Standard-cell power (the arrays left out) at
-       TT with extracted wires, from each window's activity, which must reach every pin. Idle must
-       be at most 15% of full load.
+       activity of its full-load and idle windows. Standard-cell power (the arrays left out) with
+       extracted wires, from each window's activity, which must reach every pin, priced at SS and
+       at FF in a session each. At each corner idle must be at most 15% of that corner's full
+       load.
    * - ``check-routed``
      - Unrouted nets, supply pins, macros, spare outputs, router violations and slack (above).
 
 Each was seen to fail on a bad input: skew and slew with a tightened limit, the spare check with a
 set removed (the squares, the broken chain and the map all failed) and with a spare flop's clock moved
-behind a clock gate, and the power check with the idle window replaced by the full one, with the
-activity read at the wrong scope (0 of 469,783 pins annotated) and with a damaged netlist.
+behind a clock gate, and the power check with the idle window replaced by the full one (at SS and
+at FF), with the activity read at the wrong scope (0 of 469,783 pins annotated) and with a damaged
+netlist.
 
 B0 revision
 -----------

@@ -1,5 +1,6 @@
-# Standard-cell power of the workload's full-load and idle windows, and the idle share of full load
-# Environment: POWER_DB (routed database), POWER_OUT (the folder of tools/idle_power.sh), POWER_SCOPE
+# Standard-cell power of the workload's full-load and idle windows at one corner, and the idle share of full load
+# Environment: POWER_CORNER (SS or FF), POWER_DB (routed database), POWER_OUT (the folder of
+# tools/idle_power.sh), POWER_SCOPE
 
 source flow/kit.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
@@ -19,6 +20,12 @@ proc fail {text} {
   puts "idle power: $text"
   puts "IDLE POWER FAIL"
   exit 1
+}
+
+# The specification holds the target at both sign-off corners, each window priced at the same corner
+set corner [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : ""}]
+if {$corner ni {SS FF}} {
+  fail "POWER_CORNER must be SS or FF, not '$corner'"
 }
 
 # Windows and activity files of the simulation
@@ -43,10 +50,25 @@ if {![dict exists $windows full] || ![dict exists $windows idle] || ![info exist
   fail "$windows_file lacks a window, the netlist or the period"
 }
 
-# Typical corner, routed database, functional constraints and extracted wires
-foreach lib [kit_libs TT] {
+# One corner's Liberty, routed database, functional constraints and extracted wires
+foreach lib [kit_libs $corner] {
   read_liberty $lib
 }
+
+# Supply and temperature of the corner, from its first cell library's header
+set channel [open "|zcat -f [lindex [kit_libs $corner] 0]"]
+set voltage ""
+set temperature ""
+while {[gets $channel line] >= 0 && ($voltage eq "" || $temperature eq "")} {
+  regexp {^\s*nom_voltage\s*:\s*([0-9.]+)} $line -> voltage
+  regexp {^\s*nom_temperature\s*:\s*(-?[0-9.]+)} $line -> temperature
+}
+catch {close $channel}
+if {$voltage eq "" || $temperature eq ""} {
+  fail "no nominal voltage or temperature in the $corner library"
+}
+set conditions "$voltage V, $temperature C"
+
 if {![file readable $database]} {
   fail "cannot read $database"
 }
@@ -158,7 +180,7 @@ set verdict [expr {$ratio_pct <= $idle_limit_pct ? "pass" : "FAIL"}]
 set lines {}
 lappend lines "Standard-cell power of the workload's windows (written by scripts/idle_power.tcl)"
 lappend lines ""
-lappend lines "Database:    $database, extracted wires, typical corner (TT), functional mode"
+lappend lines "Database:    $database, extracted wires, $corner corner ($conditions), functional mode"
 lappend lines "Activity:    $netlist simulated, workload test at $period_ns ns, scope $scope"
 lappend lines "Left out:    $macros macros"
 lappend lines ""
@@ -173,9 +195,9 @@ foreach window {full idle} {
     [expr {1e3 * [dict get $power leakage]}] [expr {1e3 * [dict get $power total]}] [dict get $windows $window share]]
 }
 lappend lines ""
-lappend lines [format "Idle is %.2f%% of full load (limit %.0f%%): %s" $ratio_pct $idle_limit_pct $verdict]
+lappend lines [format "Idle is %.2f%% of full load at %s (limit %.0f%%): %s" $ratio_pct $corner $idle_limit_pct $verdict]
 
-set report [open $out/report.txt w]
+set report [open $out/report_$corner.txt w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
