@@ -41,6 +41,12 @@ package scrub_model;
   localparam bit [11:0] REG_MAP_RDATA_LO = 12'h04C;
   localparam bit [11:0] REG_MAP_RDATA_HI = 12'h050;
 
+  // The registers that a core reset leaves as they were
+  function automatic bit kept_by_core_reset(bit [11:0] address);
+    address[1:0] = 2'b00;
+    return address == REG_MAP_ADDR || address == REG_MAP_WDATA_LO || address == REG_MAP_WDATA_HI;
+  endfunction
+
   // Close queue entries at which lane_ready falls, and lane_ready as the lane's source sees it.
   // The B0 DMA engine decides on the ready of the cycle before, and the B0 lane qualifies beats
   // with that same ready, so a beat transfers at an edge where valid meets it.
@@ -630,6 +636,10 @@ package scrub_model;
   localparam longint LOOKUP_SEND = 5;
   localparam longint LOOKUP_RETURN = 4;
 
+  // A beat 0 that transfers fewer than this many cycles before lane_ready falls for a clear is
+  // discarded before it looks up
+  localparam longint CLEAR_DISCARD = 3;
+
   // Outcomes of a beat 0 against the context's kept entry
   localparam int FIRST_KEPT = 0;
   localparam int FIRST_BUSY = 1;
@@ -940,6 +950,10 @@ package scrub_model;
     bit [8:0] map_address;
     bit [31:0] map_low;
     bit [31:0] map_high;
+    // the map address and write data hold no defined value from power-up until written
+    bit map_address_known;
+    bit map_low_known;
+    bit map_high_known;
     bank_world worlds [$];
     string problems [$];
     longint closes;
@@ -957,13 +971,16 @@ package scrub_model;
       update_serial = 1;
       foreach (map[m, w])
         map[m][w] = '0;
+      map_address_known = 0;
+      map_low_known = 0;
+      map_high_known = 0;
       start = new();
       worlds.delete();
       worlds.push_back(start);
       reset();
     endfunction
 
-    // rst_core_n: everything but the map memories
+    // rst_core_n: everything but the map memories, the map address and the map write data
     function void reset();
       bank_world merged;
       foreach (drops_known[l])
@@ -974,9 +991,6 @@ package scrub_model;
       last_report = 0;
       walk_interval = 0;
       walk_since = 0;
-      map_address = 0;
-      map_low = 0;
-      map_high = 0;
       foreach (lookup_free[l])
         lookup_free[l] = 0;
       // reports not yet out may still leave before the report unit resets
@@ -1238,17 +1252,58 @@ package scrub_model;
         worlds[i].flush(now);
     endfunction
 
+    // What a clear does to a context's kept entry. The clear invalidates the entries in its first
+    // cycle, and a lookup outstanding then fills its context later. A beat 0 that transferred in the
+    // last two cycles before lane_ready fell (or as it fell, in B0) is discarded before it looks up.
+    function int clear_fate(context_t state, longint now);
+      if (!state.kept_valid)
+        return FIRST_LOOKUP;
+      if (state.lookup_issued == 0 || now - state.lookup_issued < CLEAR_DISCARD)
+        return FIRST_LOOKUP;
+      if (now - 1 < state.lookup_issued + LOOKUP_SEND + LOOKUP_RETURN)
+        return FIRST_KEPT;
+      if (now - 1 < reply_certain(state))
+        return FIRST_EITHER;
+      return FIRST_LOOKUP;
+    endfunction
+
     // Clear, at the edge where the lanes stopped. Traffic shortly before it leaves the counters open.
     function void clear(longint now, bit traffic_before, bit during_flush);
       longint window;
+      bank_world forks [$];
       window = traffic_before ? 256 : 0;
       foreach (worlds[i]) begin
+        bank_world variants [$];
         worlds[i].clear(now, window, during_flush);
+        variants.push_back(worlds[i]);
         foreach (worlds[i].context_state[l, c]) begin
-          worlds[i].context_state[l][c].open = 0;
-          worlds[i].context_state[l][c].kept_valid = 0;
-          worlds[i].context_state[l][c].lookup_issued = 0;
+          int fate;
+          fate = clear_fate(worlds[i].context_state[l][c], now);
+          foreach (variants[v]) begin
+            variants[v].context_state[l][c].open = 0;
+            variants[v].context_state[l][c].lookup_issued = 0;
+            variants[v].context_state[l][c].kept_valid = (fate == FIRST_KEPT);
+          end
+          // a reply that may have come on either side of the clear's first cycle
+          if (fate == FIRST_EITHER) begin
+            int count;
+            count = variants.size();
+            for (int v = 0; v < count; v++) begin
+              bank_world other;
+              other = variants[v].copy();
+              other.context_state[l][c].kept_valid = 1;
+              variants.push_back(other);
+            end
+          end
         end
+        for (int v = 1; v < variants.size(); v++)
+          forks.push_back(variants[v]);
+      end
+      foreach (forks[i])
+        worlds.push_back(forks[i]);
+      if (worlds.size() > 64) begin
+        note("more than 64 possible outcomes");
+        worlds = worlds[0:63];
       end
       if (traffic_before) begin
         foreach (drops_known[l])
@@ -1348,10 +1403,17 @@ package scrub_model;
             worlds[i].retired_known = 1;
             worlds[i].seal();
           end
-        REG_MAP_ADDR: map_address = data[8:0];
-        REG_MAP_WDATA_LO: map_low = data;
+        REG_MAP_ADDR: begin
+          map_address = data[8:0];
+          map_address_known = 1;
+        end
+        REG_MAP_WDATA_LO: begin
+          map_low = data;
+          map_low_known = 1;
+        end
         REG_MAP_WDATA_HI: begin
           map_high = data;
+          map_high_known = 1;
           map[map_address[8]][map_address[7:0]] = {map_high, map_low};
           foreach (worlds[i])
             foreach (worlds[i].context_state[l, c])
@@ -1396,11 +1458,31 @@ package scrub_model;
             return 0;
           value = worlds[0].retired[31:0];
         end
-        REG_MAP_ADDR: value = {23'd0, map_address};
-        REG_MAP_WDATA_LO: value = map_low;
-        REG_MAP_WDATA_HI: value = map_high;
-        REG_MAP_RDATA_LO: value = map[map_address[8]][map_address[7:0]][31:0];
-        REG_MAP_RDATA_HI: value = map[map_address[8]][map_address[7:0]][63:32];
+        REG_MAP_ADDR: begin
+          if (!map_address_known)
+            return 0;
+          value = {23'd0, map_address};
+        end
+        REG_MAP_WDATA_LO: begin
+          if (!map_low_known)
+            return 0;
+          value = map_low;
+        end
+        REG_MAP_WDATA_HI: begin
+          if (!map_high_known)
+            return 0;
+          value = map_high;
+        end
+        REG_MAP_RDATA_LO: begin
+          if (!map_address_known)
+            return 0;
+          value = map[map_address[8]][map_address[7:0]][31:0];
+        end
+        REG_MAP_RDATA_HI: begin
+          if (!map_address_known)
+            return 0;
+          value = map[map_address[8]][map_address[7:0]][63:32];
+        end
         default:
           if (address >= REG_LANE_DROPS && address < REG_LANE_DROPS + 32) begin
             int lane;

@@ -152,3 +152,15 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/bank_memory_always_on.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bank_idle_walk_steps.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/context_discard_every_cycle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/map_staging_core_reset.patch"
+fails = "bench"

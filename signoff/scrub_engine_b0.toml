@@ -172,3 +172,15 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults_b0/bank_memory_always_on.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults_b0/bank_idle_walk_steps.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults_b0/context_discard_every_cycle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults_b0/map_staging_core_reset.patch"
+fails = "bench"

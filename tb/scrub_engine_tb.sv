@@ -449,8 +449,10 @@ module scrub_engine_tb;
     end
     response_data = csr_rdata;
     ack_cycle = cycle;
-    // csr_ack rose at the previous edge, so a core reset since then came after the write
-    if (request_write && model != null && core_reset_time <= $realtime - 4.999)
+    // csr_ack rose at the previous edge, so a core reset since then came after the write and left
+    // only the map address and write data as written
+    if (request_write && model != null &&
+        (core_reset_time <= $realtime - 4.999 || kept_by_core_reset(request_address)))
       model.write(request_address, request_data, cycle);
     csr_req <= 1'b0;
     waited = 0;

@@ -148,8 +148,6 @@
 
     power_on();
     check_registers();
-    csr_check(REG_MAP_WDATA_LO);
-    csr_check(REG_MAP_WDATA_HI);
 
     // unlisted addresses and read-only registers
     foreach (unlisted[i]) begin
@@ -251,6 +249,8 @@
     join
     drain(20000);
     check_registers();
+    csr_check(REG_MAP_WDATA_LO);
+    csr_check(REG_MAP_WDATA_HI);
 
 `ifdef SCRUB_B0
     status_both_same_cycle();
@@ -648,6 +648,17 @@
   // ------------------------------------------------------------------
   // clear, flush and the ageing walk
 
+  // A clk_csr edge well away from every clk_core edge. A write started at such an edge crosses at
+  // the same core edge, counted from it, in every trial.
+  task automatic wait_csr_phase();
+    real phase;
+    do begin
+      @(posedge clk_csr);
+      phase = $realtime - period_ns / 2.0;
+      phase = phase - period_ns * $floor(phase / period_ns);
+    end while (phase < 0.2 * period_ns || phase > 0.5 * period_ns);
+  endtask
+
   task automatic test_maintenance();
     power_on();
     setup_workload_map(0);
@@ -748,6 +759,128 @@
     walk_spacing(2);
     flush_spacing();
     arrays_idle(16);
+    flush_with_walk();
+    lookup_across_clear(stim.work_period + 7);
+  endtask
+
+  // A flush ends with the walk on at any interval. The walk steps every bank in the same cycle and a
+  // flush waits for eight quiet cycles in a row, so an interval below ten is the hazard. At two state
+  // words every three cycles a flush reads its 256 words in 384 cycles, well inside the limit. At the
+  // last interval nine members of 16 stripe-sectors are open, which the flush must report before the
+  // walk can.
+  task automatic flush_with_walk();
+    localparam int LIMIT = 1000;
+    for (int interval = 1; interval <= 10; interval++) begin
+      longint start;
+      longint length;
+      csr_write(REG_WALK_INTERVAL, interval);
+      if (interval == 10) begin
+        add_stranded_pairs();
+        stim.emit(0, 0);
+        wait_lanes(4000);
+      end
+      wait_cycles(stim.random_below(2 * interval + 8));
+      command(2'b10);
+      start = ack_cycle;
+      while (!all_ready_high() && cycle < start + LIMIT)
+        @(posedge clk_core);
+      length = cycle - start;
+      $display("flush with the walk every %0d cycles: lane_ready back %0d cycles after csr_ack", interval, length);
+      if (!all_ready_high()) begin
+        fail($sformatf("a flush with the walk every %0d cycles did not end within %0d cycles", interval, LIMIT));
+        // the flush ends once the walk stops, which keeps the rest of the run
+        csr_write(REG_WALK_INTERVAL, 0);
+      end
+      wait_command(400);
+      drain(20000);
+    end
+    csr_write(REG_WALK_INTERVAL, 0);
+    check_registers();
+  endtask
+
+  // A lookup still outstanding when a clear begins fills its context (interface document, Clear and
+  // initialization). On one drive, beat 0 of row R starts a lookup in cycle s and lane_ready falls for
+  // a clear in cycle s + k. After the clear, beat 0 of R and in the next cycle beat 0 of row R2 follow.
+  // With the map quiet the reply is seen from s + 9, so for k of 10 and more it came before the clear,
+  // which invalidated it: R looks up again and R2 is dropped as busy. For k of 3 to 9 the reply fills
+  // the context during the clear, R needs no lookup and R2 opens. A beat 0 of R in the last two
+  // cycles before the fall (or in the cycle of the fall, in B0) is discarded before it looks up.
+  task automatic lookup_across_clear(int period);
+    localparam int LAST_GAP = 14;
+    int rows [3];
+    int drive;
+    longint reach;
+    longint gap;
+    bit busy;
+    string outcome [int];
+    string text;
+
+    drive = stim.drive_of(0, stim.random_below(12));
+    for (int i = 0; i < 3; i++) begin
+      rows[i] = (stim.work_row + 1 + i) % 40;
+      load_map(0, rows[i], rows[i]);
+    end
+
+    // the beat of R offered at once gives the largest k, and each cycle of lead takes about one off
+    clear_trial(drive, rows, period, 0, reach, busy);
+    if (reach <= LAST_GAP)
+      fail($sformatf("a clear written with beat 0 of R offered at once fell only %0d cycles after it", reach));
+    for (longint lead = (reach > LAST_GAP) ? reach - LAST_GAP : 0; lead <= reach + 2; lead++) begin
+      clear_trial(drive, rows, period, int'(lead), gap, busy);
+      if (gap >= 0)
+        outcome[gap] = {outcome.exists(gap) ? outcome[gap] : "", busy ? "b" : "o"};
+    end
+    text = "";
+    foreach (outcome[k])
+      text = {text, $sformatf(" %0d:%s", k, outcome[k])};
+    $display("clear: beat 0 of R k cycles before lane_ready fell, then R2 after the clear:%s (k:outcome, b busy, o opened)", text);
+`ifdef SCRUB_B0
+    for (int k = 0; k <= LAST_GAP; k++)
+`else
+    for (int k = 1; k <= LAST_GAP; k++)
+`endif
+      if (!outcome.exists(k))
+        fail($sformatf("no clear trial with beat 0 of R %0d cycles before lane_ready fell", k));
+    resynchronize();
+    check_registers();
+  endtask
+
+  // One trial: beat 0 of R0 first, so the context keeps R0's entry with nothing outstanding; then the
+  // clear, with beat 0 of R offered lead cycles after the write starts
+  task automatic clear_trial(int drive, int rows [3], int period, int lead, output longint gap, output bit busy);
+    bit [39:0] tag;
+    bit [31:0] value;
+    stim.push_beat(0, stim.make_tag(drive, 40 * period + rows[0], 0, 0), stim.random_beat(stim.random64()), 0);
+    wait_lanes(1000);
+    wait_cycles(30);
+    tag = stim.make_tag(drive, 40 * period + rows[1], 1, 0);
+    transfer_cycle[tag] = -1;
+    wait_csr_phase();
+    fork
+      command(2'b01);
+      begin
+        wait_cycles(lead);
+        stim.push_beat(0, tag, stim.random_beat(stim.random64()), 0);
+      end
+    join
+    wait_command(400);
+    wait_lanes(1000);
+    gap = (transfer_cycle[tag] < 0 || transfer_cycle[tag] > command_stop_cycle) ? -1 :
+          command_stop_cycle - transfer_cycle[tag];
+    transfer_cycle.delete(tag);
+
+    csr_write(REG_LANE_DROPS, 0);
+    stim.push_beat(0, stim.make_tag(drive, 40 * period + rows[1], 2, 0), stim.random_beat(stim.random64()), 0);
+    stim.push_beat(0, stim.make_tag(drive, 40 * period + rows[2], 2, 0), stim.random_beat(stim.random64()), 0);
+    wait_lanes(1000);
+    wait_cycles(40);
+    csr_read(REG_LANE_DROPS, value);
+    busy = value[23:16] != 0;
+    if (gap >= CLEAR_DISCARD && gap <= LOOKUP_SEND + LOOKUP_RETURN && busy)
+      fail($sformatf("a lookup started %0d cycles before lane_ready fell for a clear did not fill its context", gap));
+    if (gap >= 0 && (gap < CLEAR_DISCARD || gap > LOOKUP_SEND + LOOKUP_RETURN) && !busy)
+      fail($sformatf("the entry of a lookup started %0d cycles before lane_ready fell for a clear outlived the clear", gap));
+    lookup_drops(0, value);
   endtask
 
   // The walk visits one word every N cycles. Two stranded entries of each bank, 64 words apart
@@ -1324,8 +1457,8 @@
       else if (after !== previous)
         fail($sformatf("MAP_WDATA_LO reads %08h after a cut write of %08h over %08h", after, data, previous));
     end else if (with_core && !done) begin
-      if (after !== 0 && after !== data)
-        fail($sformatf("MAP_WDATA_LO reads %08h after resets cut a write of %08h", after, data));
+      if (after !== previous && after !== data)
+        fail($sformatf("MAP_WDATA_LO reads %08h after resets cut a write of %08h over %08h", after, data, previous));
       if (after === data)
         model.write(REG_MAP_WDATA_LO, data, cycle);
     end else if (after !== model.map_low)
@@ -1355,6 +1488,7 @@
   task automatic test_csr_resets();
     power_on();
     setup_workload_map(0);
+    csr_write(REG_MAP_WDATA_LO, 32'(stim.random64()));
 
     // rst_csr_n in each core cycle of a write, with the lanes busy
     stim.add_workload_sectors(0, 40, 10);
@@ -1385,10 +1519,110 @@
     stim.emit(0, 0);
     drain(20000);
     check_registers();
+    map_write_across_core_reset();
 
 `ifdef SCRUB_B0
     status_both_csr_reset();
 `endif
+  endtask
+
+  // A map word read back through the register port
+  task automatic read_map_word(bit [8:0] address, output bit [63:0] value);
+    csr_write(REG_MAP_ADDR, {23'd0, address});
+    csr_read(REG_MAP_RDATA_LO, value[31:0]);
+    csr_read(REG_MAP_RDATA_HI, value[63:32]);
+  endtask
+
+  task automatic expect_map_word(bit [8:0] address, bit [63:0] expected, string when);
+    bit [63:0] value;
+    read_map_word(address, value);
+    if (value !== expected)
+      fail($sformatf("map word %0d:%0d reads %016h %s, expected %016h", address[8], address[7:0], value, when,
+                     expected));
+  endtask
+
+  // A core reset during a map write sequence lands the write in the word that it was aimed at. The map
+  // address and write data keep their values through the reset, and a MAP_WDATA_HI write that the reset
+  // met is performed after it (interface document, Resets). In three rounds of four rst_core_n falls
+  // during the MAP_WDATA_HI access, one core cycle later each time, so the first 48 cycles of the
+  // access are covered. In the fourth it comes between the MAP_WDATA_LO and MAP_WDATA_HI writes. Word
+  // 0:0 and the rest of the map must not change.
+  task automatic map_write_across_core_reset();
+    localparam int ROUNDS = 64;
+    bit [63:0] origin;
+    bit [31:0] unused;
+    bit done;
+    int work_words [int];
+    int delay;
+    int before_ack;
+
+    // the whole map in known words, the workload row kept for later passes
+    for (int memory = 0; memory < 2; memory++)
+      for (int group = 0; group < 6; group++)
+        work_words[256 * memory + 6 * stim.work_row + group] = 1;
+    for (int memory = 0; memory < 2; memory++)
+      for (int word = 0; word < 256; word++)
+        if (!work_words.exists(256 * memory + word)) begin
+          memory_preload::map_image[memory][word] = stim.random64();
+          memory_preload::map_write[memory][word] = 1;
+          model.map[memory][word] = memory_preload::map_image[memory][word];
+        end
+    memory_preload::map_generation++;
+    wait_cycles(4);
+    origin = model.map[0][0];
+
+    delay = 0;
+    before_ack = 0;
+    for (int round = 0; round < ROUNDS; round++) begin
+      bit [8:0] address;
+      bit [63:0] value;
+      bit during;
+      do
+        address = {1'b1, 8'(1 + stim.random_below(255))};
+      while (work_words.exists(address));
+      value = stim.random64();
+      during = (round % 4 != 3);
+      csr_write(REG_MAP_ADDR, {23'd0, address});
+      csr_write(REG_MAP_WDATA_LO, value[31:0]);
+      if (during) begin
+        @(posedge clk_csr);
+        fork
+          csr_access(1'b1, REG_MAP_WDATA_HI, value[63:32], unused, done);
+          begin
+            #(0.01 + delay * period_ns);
+            if (csr_ack !== 1'b1)
+              before_ack++;
+            pulse_core_reset(4);
+          end
+        join
+        delay++;
+        if (!done)
+          fail("rst_core_n alone abandoned a MAP_WDATA_HI write");
+      end else begin
+        wait_cycles(stim.random_below(20));
+        pulse_core_reset(4);
+        wait_ready(2000);
+        csr_write(REG_MAP_WDATA_HI, value[63:32]);
+      end
+      wait_ready(2000);
+      csr_check(REG_MAP_ADDR);
+      csr_check(REG_MAP_WDATA_LO);
+      csr_check(REG_MAP_WDATA_HI);
+      expect_map_word(address, value, $sformatf("after rst_core_n %s its MAP_WDATA_HI write", during ? "during" : "before"));
+      expect_map_word(0, origin, $sformatf("after rst_core_n met a write of word %0d:%0d", address[8], address[7:0]));
+    end
+    $display("map: rst_core_n fell before csr_ack of the MAP_WDATA_HI write in %0d of %0d rounds", before_ack, delay);
+    if (before_ack < delay * 3 / 4)
+      fail($sformatf("rst_core_n fell before csr_ack in only %0d of %0d rounds", before_ack, delay));
+
+    // every other word as it was
+    for (int memory = 0; memory < 2; memory++)
+      for (int word = 0; word < 256; word++) begin
+        csr_write(REG_MAP_ADDR, 256 * memory + word);
+        csr_check(REG_MAP_RDATA_LO);
+        csr_check(REG_MAP_RDATA_HI);
+      end
+    check_registers();
   endtask
 
   // ------------------------------------------------------------------
@@ -1896,17 +2130,6 @@
         $display("status: the tenth member retired and a repeated one opened a new entry");
       expect_both(0, "after a count error or a silent retirement");
     end
-  endtask
-
-  // A clk_csr edge well away from every clk_core edge. A write started at such an edge crosses at
-  // the same core edge, counted from it, in every trial.
-  task automatic wait_csr_phase();
-    real phase;
-    do begin
-      @(posedge clk_csr);
-      phase = $realtime - period_ns / 2.0;
-      phase = phase - period_ns * $floor(phase / period_ns);
-    end while (phase < 0.2 * period_ns || phase > 0.5 * period_ns);
   endtask
 
   // A write of 1 to bits 0 and 5 against the report that sets both. The cycle of the set cannot be
