@@ -1028,6 +1028,10 @@ package scrub_model;
       if (walk_interval == 0) begin
         walk_lo = 0;
         walk_hi = 0;
+      end else if (walk_interval == 1) begin
+        // Two visits every three cycles, one every two at open entries
+        walk_lo = 384 - 64;
+        walk_hi = 1024 + 96;
       end else begin
         walk_lo = 256 * longint'(walk_interval) - 64;
         walk_hi = 512 * longint'(walk_interval) + 96;

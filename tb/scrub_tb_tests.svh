@@ -968,7 +968,8 @@
         fail($sformatf("the flush did not report both stranded entries of bank %0d", (stim.work_first ^ j) & 7));
         continue;
       end
-      gap = seen[j][1] - seen[j][0];
+      // The stripe drawn decides which of the pair lies first in the bank
+      gap = seen[j][1] > seen[j][0] ? seen[j][1] - seen[j][0] : seen[j][0] - seen[j][1];
       $display("flush: bank %0d reported stranded entries 64 words apart %0d cycles apart",
                (stim.work_first ^ j) & 7, gap);
       if (gap < 93 || gap > 101)
