@@ -454,8 +454,8 @@ Register port
 
 The register port is a four-phase handshake on ``clk_csr``. The master raises ``csr_req`` with
 ``csr_we``, ``csr_addr`` and ``csr_wdata`` stable, and holds them until ``csr_ack`` rises. The
-engine raises ``csr_ack`` when the access is done, with read data on ``csr_rdata``, valid while
-``csr_ack`` is high (0 for a write). The master then drops ``csr_req``, and the engine drops ``csr_ack``. A new
+engine raises ``csr_ack`` when the access is done, with the read data of a read on ``csr_rdata``,
+valid while ``csr_ack`` is high. A write returns no data. The master then drops ``csr_req``, and the engine drops ``csr_ack``. A new
 request may start once ``csr_ack`` is low.
 
 The registers live in the core domain. The request crosses with a two-flop synchronizer, the held

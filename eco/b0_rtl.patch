@@ -58,4 +58,4 @@ B0 revision of the RTL under SCRUB_B0; apply with patch -p1 at the repository ro
 +`endif
  end
  
- // A write returns 0, so that no map staging register is seen before it is written
+ // A write other than of MAP_WDATA_HI loads 0, so that no map staging register is seen before it is written

@@ -300,7 +300,7 @@ always @* begin
     end
 end
 
-// A write returns 0, so that no map staging register is seen before it is written
+// A write other than of MAP_WDATA_HI loads 0, so that no map staging register is seen before it is written
 always @(posedge clk) begin
     if (decode & ~map_start)
         read_data <= sample_write ? 32'd0 : read_value;
