@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
 and a second review of the plan followed. Each fault they showed is listed here once, with the
 failing case, its severity, the fix in the specification and the test or run that covers it. Two
 later groups hold faults found while the specification was written and one found at sign-off,
-after the RTL freeze.
+after the RTL freeze, and a last group holds three faults of the RTL found after release 1.3.
 
 Severity is serious (a wrong result, a lost sector or a missed target), moderate (a target or
 check at risk) or minor.
@@ -206,3 +206,45 @@ Found at sign-off
      - Run r25 (the reader's design without latches, a check for multiple drivers, the netlists'
        checksums); the mutant check of both revisions in CI and in ``make signoff`` and
        ``make signoff-b0``.
+
+Found after release 1.3
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``WALK_INTERVAL`` of 1 to 9 and a flush. Every bank steps its walk every N cycles and was
+       not idle for two cycles after each step, so the flush never saw the eight quiet cycles it
+       waits for, and ``lane_ready`` stayed low for good.
+     - serious
+     - A bank's idle term leaves out walk steps. A step that reports shows in the report slot,
+       and a flush step counts as busy.
+     - Bench ``maintenance`` (a flush at every interval from 1 to 10 must end within 1,000
+       cycles, with open entries at 10), planted fault ``bank_idle_walk_steps``.
+   * - R2
+     - A map lookup outstanding when a clear begins. The kept entries were invalidated in every
+       cycle of the clear, so the reply that arrived during it was lost, the next beat 0 of that
+       row looked up again, and a beat 0 of another row in the next cycle was dropped as busy.
+     - moderate
+     - Kept entries are invalidated once, in the first cycle of a clear (and again when a clear is
+       started anew), and a reply later in the clear fills its context.
+     - Bench ``maintenance`` (a beat 0 from 1 to 14 cycles before ``lane_ready`` falls: 3 to 9
+       fill the context, 10 and more are invalidated, and 1 and 2, in B0 also 0, are discarded
+       with their beat), planted fault ``context_discard_every_cycle``.
+   * - R3
+     - A core reset during the three-write map sequence. ``MAP_ADDR`` and the write data were
+       reset, and the ``MAP_WDATA_HI`` write, performed again after the reset, wrote
+       ``{hi, 0}`` to map word 0:0.
+     - serious
+     - ``MAP_ADDR``, ``MAP_WDATA_LO`` and ``MAP_WDATA_HI`` are not reset, so the write lands in its
+       own word. The interface document states when an access is performed again and why a
+       repeat leaves what one performance would.
+     - Bench ``csr_resets`` (64 rounds, the reset during the ``MAP_WDATA_HI`` access or between
+       the writes, every map word read back), planted fault ``map_staging_core_reset``.
