@@ -149,7 +149,7 @@ review document, by number.
      - Throughput; findings 1 and S2 (aligned closes at full rate); power activity
        (``full_from_ns`` to ``full_to_ns``, ``idle_from_ns`` to ``idle_to_ns``)
    * - ``registers``
-     - Reset values, unlisted addresses, widths, byte address bits, read-only registers, map words
+     - Reset values (the map registers kept through a core reset), unlisted addresses, widths, byte address bits, read-only registers, map words
        written and read back through the port (staged data alone does not reach a memory), sticky
        bits and counters, one pass with the port-loaded map, a drop counter cleared while foreign
        beats transfer one a cycle (every beat from two ``clk_csr`` cycles before ``csr_ack`` must
@@ -176,8 +176,13 @@ review document, by number.
        stranded entry while sparing one that keeps being updated. Then a stranded pair 64 words
        apart in each bank, reported by the walk every 2 cycles 128 cycles apart (modulo a walk) and
        by a flush 93 to 101 cycles apart; and the memories' enables with the engine idle (none in
-       2,000 cycles) and with the walk every 16 cycles (the state memories once a visit).
-     - Findings 2 and 3, S4, P2; arrays idle between passes
+       2,000 cycles) and with the walk every 16 cycles (the state memories once a visit). A flush
+       with the walk every 1 to 10 cycles must end within 1,000 cycles (with open entries at 10).
+       A beat 0 whose lookup is outstanding at a clear, 1 to 14 cycles before ``lane_ready``
+       falls: from 3 to 9 cycles its context keeps the reply, so that row needs no new lookup after
+       the clear, and from 10 cycles the clear invalidates it, while at 1 and 2 (and 0 in B0) the
+       beat is discarded.
+     - Findings 2 and 3, S4, P2, R1 and R2; arrays idle between passes
    * - ``queue``
      - Reports held back until the banks and then the lanes stop, with sources that hold valid
        while ready is low; the close queue driven to exactly eight entries (update path filled to
@@ -192,7 +197,11 @@ review document, by number.
    * - ``csr_resets``
      - ``rst_csr_n`` at its minimum length in each core cycle of a register write while the lanes
        stream, then ``rst_core_n`` alone and both resets together in each core cycle of a write.
-     - Resets at minimum length, alone and together, in each cycle of a transfer between clocks
+       Then 64 rounds of the map's three-write sequence with a core reset during the
+       ``MAP_WDATA_HI`` access or between the writes: the aimed word reads ``{hi, lo}``, word 0:0
+       and the map registers keep their values, and every map word is read back at the end.
+     - Resets at minimum length, alone and together, in each cycle of a transfer between clocks;
+       R3
    * - ``random_start +seed=3``
      - Both resets at minimum length from the power-up state, then ten rounds of traffic with a
        reset of either or both at a random time. Run with ``+verilator+rand+reset+2`` for a random
