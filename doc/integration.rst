@@ -6,13 +6,10 @@ in two revisions. A0 is the routed block. B0 is a metal-only change of A0's rout
 controller's next stepping, and both are handed over. The chip sees the block through the views
 below, its pins on the north and west edges and its M9 supply straps.
 
-The figures in this document are those of releases 1.1 (commit f2e56d1), 1.2 (commit 086c56a) and
-1.3 (commit bddffe4), which build the same layouts. They come from the A0 and B0 layouts of run r17
-(commit b291b0b, whose layout flow is that of these releases), read from their views, which
-``make views`` and ``make views-b0`` wrote and checked in ``build/flow`` and ``build/b0``. The views
-built again from fresh clones of the 1.2 and 1.3 release commits (runs r23, r24, r28 and r30)
-gave the same insertion delays and the same latest clock to output at SS and FF. Release 1.0 (commit e36d762) had another layout, with the
-clock at its registers about 25 ps later. Its figures are in that commit's copy of this document.
+The figures in this document come from the A0 and B0 layouts of run r31 (commit a6ffa08, whose RTL
+and layout flow they are), read from their views, which ``make views`` and ``make views-b0`` wrote
+and checked in ``build/flow`` and ``build/b0``. Releases 1.0 to 1.3 were built from older layouts,
+and their figures are in those release commits' copies of this document.
 
 Views
 -----
@@ -67,13 +64,13 @@ Every signal pin is on the die edge. Lane pins are on M5, and the others on M4.
      - Place (um)
    * - lane 0 (``lane_valid[0]``, ``lane_ready[0]``, ``lane_tag[39:0]``, ``lane_data[511:0]``)
      - north
-     - x = 14.2 to 152.5
+     - x = 14.2 to 138.2
    * - lane 1
      - north
-     - x = 212.1 to 375.8
+     - x = 198.5 to 370.8
    * - ``rpt_valid``, ``rpt_ready``, ``rpt_data``
      - west
-     - y = 98.4 to 179.1
+     - y = 98.8 to 179.2
    * - ``clk_core``
      - west
      - y = 92.4, the middle of the edge
@@ -102,14 +99,14 @@ Clocks
      - Insertion delay, FF (ps)
    * - ``clk_core``
      - 714 ps
-     - 26,844
-     - 383.8 (364.3 to 412.7)
-     - 229.4 (218.8 to 251.7)
+     - 26,848
+     - 444.5 (428.5 to 462.4)
+     - 268.3 (255.2 to 281.3)
    * - ``clk_csr``
      - 5.0 ns
      - 85
-     - 50.8 (50.2 to 51.3)
-     - 32.5 (31.9 to 33.3)
+     - 69.1 (68.5 to 69.6)
+     - 43.7 (42.6 to 44.2)
 
 A sink's insertion delay is the middle of its early and late arrival from the clock pin, with
 extracted wires and the 5% derates. The sinks are the registers and the SRAM macros. The two clocks
@@ -163,8 +160,9 @@ constraints, and every output drives 5 fF.
 In scan shift every port has 4.0 ns of the 10 ns period outside the block. The models give these
 figures at zero input slew and the smallest load of their tables, from the clock edge at the
 block's clock pin. A negative setup means that data may arrive after that edge, because the block's
-own tree delays the capture. For example, a lane input at SS may arrive up to 82.4 ps after the
-edge at ``clk_core`` and must stay stable until 301.9 ps after it.
+own tree delays the capture. For example, a lane input at SS may arrive up to 143.3 ps after the
+edge at ``clk_core`` and must stay stable until 352.3 ps after it. Clock to output runs from the
+earliest early arc of the ports to their latest late arc.
 
 .. list-table::
    :header-rows: 1
@@ -176,42 +174,43 @@ edge at ``clk_core`` and must stay stable until 301.9 ps after it.
      - Clock to output SS
      - Clock to output FF
    * - lane inputs
-     - -82.4 / -62.4
-     - 301.9 / 192.5
+     - -143.3 / -103.2
+     - 352.3 / 225.5
      -
      -
    * - ``rpt_ready``
-     - -144.3 / -80.2
-     - 311.0 / 185.9
+     - -192.4 / -120.9
+     - 382.3 / 227.9
      -
      -
    * - register port inputs
-     - 83.3 / 37.3
-     - -8.3 / 6.8
+     - 67.6 / 27.4
+     - 9.0 / 17.2
      -
      -
    * - ``lane_ready``
      -
      -
-     - 574.9 to 628.9
-     - 335.8 to 362.1
+     - 561.6 to 597.2
+     - 332.4 to 348.9
    * - ``rpt_valid``, ``rpt_data``
      -
      -
-     - 506.4 to 580.5
-     - 291.6 to 327.8
+     - 539.8 to 633.6
+     - 313.0 to 361.9
    * - ``csr_ack``, ``csr_rdata``
      -
      -
-     - 152.0 to 209.4
-     - 85.4 to 112.2
+     - 164.7 to 268.5
+     - 93.6 to 138.8
 
 Worst path of each unit
 -----------------------
 
-The flow's extraction of the A0 layout of r17 (``eco_timing.rpt``) gives each unit's worst setup
-path at SS as below. It reads setup a little lower than sign-off, which has the lane path at
-+16.8 ps (r18). Hold at FF is 9.9 ps or more in every unit by the same extraction.
+The flow's extraction of the A0 layout of r31 after its hold ECO (``eco_timing.rpt``) gives each
+unit's worst setup path at SS as below. By the same extraction, hold at FF is +6.9 ps in the lane
+(a scan path into ``gen_lane[1].u_lane.u_multiply.upd_q[126]``) and 10.0 ps or more in every other
+unit.
 
 .. list-table::
    :header-rows: 1
@@ -220,25 +219,25 @@ path at SS as below. It reads setup a little lower than sign-off, which has the 
    * - Unit
      - Setup (ps)
      - Worst setup path
-   * - lane
-     - +12.0
-     - ``gen_lane[1].u_lane.input_tag[22]`` to ``gen_lane[1].u_lane.u_locate.row[4]``
    * - report
-     - +24.6
-     - ``rpt_ready`` to ``u_report.out_word[25]`` (a 390 ps input budget into the output stage at
+     - +8.9
+     - ``rpt_ready`` to ``u_report.out_word[31]`` (a 390 ps input budget into the output stage at
        the pins)
+   * - lane
+     - +29.8
+     - ``gen_lane[1].u_lane.u_fold.group_sum[61]`` to ``gen_lane[1].u_lane.u_fold.term[63]``
    * - bank
-     - +39.7
-     - ``u_csr.walk_interval_value[0]`` to ``gen_bank[4].u_bank.walk_due``
-   * - crossbar
-     - +49.5
-     - ``gen_bank[0].u_bank.gate_enable`` to ``u_crossbar.tail_data[566]``
+     - +53.8
+     - ``gen_bank[3].u_bank.write_q[25]`` to ``gen_bank[3].u_bank.tail_word[37]``
    * - csr
-     - +80.1
-     - ``gen_bank[6].u_bank.retire_reg`` to ``u_csr.retire_count[1]``
+     - +64.4
+     - ``u_csr.map_data_high[1]`` to ``u_csr.read_data[1]``
    * - map
-     - +93.2
-     - ``u_map_lookup.slot_row[6]`` to ``u_map_lookup.access_addr[7]``
+     - +66.7
+     - ``u_map_lookup.reg_taken`` to ``u_map_lookup.access_addr[8]``
+   * - crossbar
+     - +79.3
+     - ``gen_bank[6].u_bank.ready_reg`` to ``u_crossbar.select[11]``
 
 Modes and resets
 ----------------
@@ -300,9 +299,9 @@ Spare cells
 
 A spare set holds a tie cell, a scan flop and groups of inverters, NAND2, NOR2, AOI21, OAI21, AOI22,
 OAI22, XOR2 and AO22 gates, with their inputs tied low and their outputs open. The sets are placed
-after global placement, one in each 25 um square of logic (110 sets) and one beside each of the
+after global placement, one in each 25 um square of logic (111 sets) and one beside each of the
 three registers that B0 changes (``lane_ready[0]``, ``lane_ready[1]`` and ``STATUS``), which carry
-twice the gates. That makes 113 sets and 4,866 cells (553.5 um2). A set that falls in the report's
+twice the gates. That makes 114 sets and 4,908 cells (558.3 um2). A set that falls in the report's
 placement region beside the ``rpt_*`` pins joins the region's group, so it stays in its square.
 
 Every spare flop is clocked by ``clk_core`` from a leaf of its tree with no clock gate above it, and
@@ -358,14 +357,12 @@ Layout
 
 B0 is an ECO script on A0's routed database (``flow/eco_b0.tcl``). It only rewires existing and
 spare cells, with no instance added, moved or resized and the clock tree untouched, so B0's pins,
-outline, cells and places are A0's. The sign-off command's frozen check passed on the B0 layout
-(7 of 7 items: ports, clock tree, placement, base layers, pins, pin order and outline), and its
-equivalence check proved the B0 netlist equal to the B0 RTL (6 of 6 items). The project's own
-comparison of the two GDS (``make compare-base-layers``) found the 15 layers below M1 equal, so the
-two revisions share every mask below M1.
+outline, cells and places are A0's, and the two revisions share every mask below M1. In r31 the
+script left no routing or antenna violation and rerouted none of the 2,624 clock nets, and the B0
+netlist was proved equal to the B0 RTL through B0's own synthesis.
 
 ``make views-b0`` writes B0's views to ``build/b0/views``, and they replace A0's in a B0 chip. The
-spare map there names the 11 spare cells that B0 takes.
+spare map there names the 15 spare cells that B0 takes.
 
 .. list-table::
    :header-rows: 1
@@ -374,7 +371,7 @@ spare map there names the 11 spare cells that B0 takes.
    * - Spare cell
      - Master
      - Use in B0 (map)
-   * - ``spare_ready0_inv_4_0``
+   * - ``spare_ready0_inv_6_0``
      - ``INVx1_ASAP7_75t_L``
      - lane 0 ready_prev
    * - ``spare_ready1_inv_6_0``
@@ -383,13 +380,13 @@ spare map there names the 11 spare cells that B0 takes.
    * - ``spare_status_flop``
      - ``SDFHx1_ASAP7_75t_L``
      - u_csr.status_pq
-   * - ``spare_status_nor2_0_3``
+   * - ``spare_status_nor2_1_3``
      - ``NOR2x1_ASAP7_75t_L``
      - status_pq set, P and Q
    * - ``spare_status_nand2_0_2``
      - ``NAND2x1_ASAP7_75t_L``
      - status_pq set
-   * - ``spare_status_nor2_1_3``
+   * - ``spare_status_nor2_0_3``
      - ``NOR2x1_ASAP7_75t_L``
      - status_pq clear
    * - ``spare_status_oai21_0_5``
@@ -398,13 +395,25 @@ spare map there names the 11 spare cells that B0 takes.
    * - ``spare_status_mux_0_9``
      - ``AO22x1_ASAP7_75t_L``
      - status_pq reset
-   * - ``spare_0_2_nor2_2_3``
+   * - ``spare_0_3_inv_3_0``
+     - ``INVx1_ASAP7_75t_L``
+     - status_pq read, word compare inverted
+   * - ``spare_0_3_nor2_3_3``
      - ``NOR2x1_ASAP7_75t_L``
      - status_pq read, STATUS word
-   * - ``spare_0_2_nor2_0_3``
-     - ``NOR2x1_ASAP7_75t_L``
-     - status_pq read, decode
-   * - ``spare_0_2_mux_2_9``
+   * - ``spare_0_3_inv_3_1``
+     - ``INVx1_ASAP7_75t_L``
+     - status_pq read, access
+   * - ``spare_0_3_nand2_3_2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - status_pq read, no decode
+   * - ``spare_0_3_oai21_3_5``
+     - ``OAI21x1_ASAP7_75t_L``
+     - status_pq read, no read of the word
+   * - ``spare_0_3_aoi21_3_4``
+     - ``AOI21x1_ASAP7_75t_L``
+     - status_pq read, term
+   * - ``spare_0_3_mux_3_9``
      - ``AO22x1_ASAP7_75t_L``
      - status_pq read, OR into bit 5
 
@@ -412,14 +421,18 @@ The lower threshold takes no spare cell. It moves one input of one existing gate
 already keeps a registered copy of ``lane_ready`` in each lane (``ready_prev``), so the later
 transfer takes one spare inverter on that register's inverted output, and the lane's beat
 qualifier moves from the ready net to the inverter. ``STATUS`` bit 5 takes the spare flop and five
-gates of the set beside ``STATUS``, and three gates of set 0_2 (column 0, row 2) that merge the bit
-into the read data register ``u_csr.read_data[5]``. The threshold and the transfer touch one and
-two gates in each lane, and bit 5 touches ten, within the limit of 30 gates per change.
+gates of the set beside ``STATUS``, and seven gates of set 0_3 (column 0, row 3) that form the bit's
+read term, qualified by no write, and merge it into the read data register ``u_csr.read_data[5]``.
+The threshold and the transfer touch one and two gates in each lane, and bit 5 touches 14, within
+the limit of 30 gates per change.
 
-B0's clock insertion delays are A0's to within 0.1 ps, and its other model figures to within
-0.4 ps, except two. The lane inputs' worst setup is 1.5 ps smaller at SS (-80.9 ps) and 0.7 ps at FF,
-because ``lane_valid`` now meets the beat qualifier beside the spare inverter. The clock to output
-of ``lane_ready`` is earlier in B0, since the qualifier's gate no longer loads the ready net.
+B0's clock insertion delays are A0's to within 0.1 ps, except the earliest ``clk_core`` sink at FF,
+which is 0.4 ps later (255.6 ps). Its other model figures are within 1.2 ps of A0's, except four.
+The minimum ``clk_core`` period of the SS model is 715.4 ps, longer than the 714 ps period (A0's
+model gives 684.2 ps). The setup of ``lane_valid[0]`` at SS is 1.8 ps larger (-145.4 ps), which
+leaves the lane inputs' worst setup unchanged. The clock to output of ``scan_out[4]`` is 2.0 ps
+later at SS and 0.9 ps at FF. The clock to output of ``lane_ready`` is earlier in B0, since the
+beat qualifier's gate no longer loads the ready net.
 
 .. list-table::
    :header-rows: 1
@@ -429,8 +442,8 @@ of ``lane_ready`` is earlier in B0, since the qualifier's gate no longer loads t
      - SS (ps)
      - FF (ps)
    * - A0
-     - 574.9 to 628.9
-     - 335.8 to 362.1
+     - 561.6 to 597.2
+     - 332.4 to 348.9
    * - B0
-     - 574.0 to 627.1
-     - 334.7 to 361.3
+     - 557.7 to 592.0
+     - 331.0 to 345.7
