@@ -504,7 +504,7 @@ reconnect $flop D $d_net
 # Read path: read_data[5] also loads 1 when a read decodes STATUS with the bit set. Such a read loads the
 # read value, never map data, and a write loads 0, so the term can be ORed after the register's own load
 # select once it is qualified by access, no map pending and no write. The gates come from the set
-# nearest read_data[5].
+# nearest read_data[5], but for the decode.
 set read_set [spare_set_near $read_5 0]
 puts "eco: read path of bit 5, spare set $read_set"
 if {$word_true} {
@@ -520,11 +520,16 @@ reconnect $gate A $not_status_word_net
 reconnect $gate B $bit_n
 set read_word_net [drive_new_net $gate Y eco_b0_status_pq_read_word]
 
-set gate [take_spare $read_set INV* $read_5 "status_pq read, access"]
+# The decode is formed in the set nearest the access and map pending flops, so that their weak outputs
+# drive a short wire. map_pending starts the map lookup's slowest path, which a wire across to the read
+# set made 1.4 ps late at SS.
+set decode_set [spare_set_near $map_pending 0]
+puts "eco: read decode of bit 5, spare set $decode_set"
+set gate [take_spare $decode_set INV* $access "status_pq read, access"]
 reconnect $gate A $no_access_net
 set access_net [drive_new_net $gate Y eco_b0_status_pq_access]
 
-set gate [take_spare $read_set NAND2* $read_5 "status_pq read, no decode"]
+set gate [take_spare $decode_set NAND2* $map_pending "status_pq read, no decode"]
 reconnect $gate A $access_net
 reconnect $gate B $no_map_pending_net
 set no_decode_net [drive_new_net $gate Y eco_b0_status_pq_no_decode]
