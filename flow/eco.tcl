@@ -60,6 +60,52 @@ if {$strip_x < [$core xMax]} {
     }
   }
 }
+# Clock buffers towards their loads
+# A gated branch whose registers lie both north and south of the array row had its root buffer beside
+# the gate, 53 um from its southern loads and 104 um from its northern ones, and those saw 62.7 ps at
+# SS against the 60 ps clock-path limit. A tree buffer whose worst load is over that limit here moves
+# 0.65 of the way to the middle of its loads, and its input and output nets are routed again below.
+# All the way, the gate's own output saw 64.7 ps and the skew rose to 58 ps; half way left 59.8 ps.
+set moved_buffers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[get_property $pin direction] eq "input"} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  if {$worst < 60.0} continue
+  set x_min inf
+  set x_max -inf
+  set y_min inf
+  set y_max -inf
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    set x_min [expr {min($x_min, [$box xMin])}]
+    set x_max [expr {max($x_max, [$box xMax])}]
+    set y_min [expr {min($y_min, [$box yMin])}]
+    set y_max [expr {max($y_max, [$box yMax])}]
+  }
+  set buffer [$driver getInst]
+  set master [$buffer getMaster]
+  lassign [$buffer getLocation] x y
+  $buffer setPlacementStatus PLACED
+  set x_centre [expr {($x_min + $x_max - [$master getWidth]) / 2.0}]
+  set y_centre [expr {($y_min + $y_max - [$master getHeight]) / 2.0}]
+  $buffer setLocation [expr {round($x + 0.65 * ($x_centre - $x))}] [expr {round($y + 0.65 * ($y_centre - $y))}]
+  foreach moved_net [list $net [[$buffer findITerm A] getNet]] {
+    if {[$moved_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$moved_net getWire]
+    }
+  }
+  lappend moved_buffers [format "%s (%.1f ps)" [$buffer getName] $worst]
+}
+puts "eco: [llength $moved_buffers] clock buffers moved towards their loads: [join $moved_buffers {, }]"
+
 # Hold margin on the extracted wires
 # Sign-off read hold 0.36 ps lower than this extraction on average (0.57 ps standard deviation) and
 # up to 5.0 ps lower at one endpoint, over the 10,591 endpoints under 20 ps at FF (runs/, r11). The
