@@ -100,8 +100,8 @@ Clocks
    * - ``clk_core``
      - 714 ps
      - 26,848
-     - 444.5 (428.5 to 462.4)
-     - 268.3 (255.2 to 281.3)
+     - 444.6 (428.5 to 472.2)
+     - 268.3 (255.2 to 283.3)
    * - ``clk_csr``
      - 5.0 ns
      - 85
@@ -184,7 +184,7 @@ earliest early arc of the ports to their latest late arc.
      -
      -
    * - register port inputs
-     - 67.6 / 27.4
+     - 67.9 / 27.4
      - 9.0 / 17.2
      -
      -
@@ -220,7 +220,7 @@ unit.
      - Setup (ps)
      - Worst setup path
    * - report
-     - +8.9
+     - +9.1
      - ``rpt_ready`` to ``u_report.out_word[31]`` (a 390 ps input budget into the output stage at
        the pins)
    * - lane
@@ -233,7 +233,7 @@ unit.
      - +64.4
      - ``u_csr.map_data_high[1]`` to ``u_csr.read_data[1]``
    * - map
-     - +66.7
+     - +66.6
      - ``u_map_lookup.reg_taken`` to ``u_map_lookup.access_addr[8]``
    * - crossbar
      - +79.3
@@ -401,10 +401,10 @@ spare map there names the 15 spare cells that B0 takes.
    * - ``spare_0_3_nor2_3_3``
      - ``NOR2x1_ASAP7_75t_L``
      - status_pq read, STATUS word
-   * - ``spare_0_3_inv_3_1``
+   * - ``spare_1_2_inv_3_0``
      - ``INVx1_ASAP7_75t_L``
      - status_pq read, access
-   * - ``spare_0_3_nand2_3_2``
+   * - ``spare_1_2_nand2_3_2``
      - ``NAND2x1_ASAP7_75t_L``
      - status_pq read, no decode
    * - ``spare_0_3_oai21_3_5``
@@ -421,18 +421,21 @@ The lower threshold takes no spare cell. It moves one input of one existing gate
 already keeps a registered copy of ``lane_ready`` in each lane (``ready_prev``), so the later
 transfer takes one spare inverter on that register's inverted output, and the lane's beat
 qualifier moves from the ready net to the inverter. ``STATUS`` bit 5 takes the spare flop and five
-gates of the set beside ``STATUS``, and seven gates of set 0_3 (column 0, row 3) that form the bit's
-read term, qualified by no write, and merge it into the read data register ``u_csr.read_data[5]``.
+gates of the set beside ``STATUS``, two gates of set 1_2 (column 1, row 2) that decode a read beside
+the ``access`` and ``map_pending`` flops, and five gates of set 0_3 (column 0, row 3) that form the
+bit's read term, qualified by no write, and merge it into the read data register
+``u_csr.read_data[5]``. The decode sits by those flops because ``map_pending`` starts the map
+lookup's slowest path, which a longer wire on its output made miss setup at SS.
 The threshold and the transfer touch one and two gates in each lane, and bit 5 touches 14, within
 the limit of 30 gates per change.
 
-B0's clock insertion delays are A0's to within 0.1 ps, except the earliest ``clk_core`` sink at FF,
-which is 0.4 ps later (255.6 ps). Its other model figures are within 1.2 ps of A0's, except four.
-The minimum ``clk_core`` period of the SS model is 715.4 ps, longer than the 714 ps period (A0's
-model gives 684.2 ps). The setup of ``lane_valid[0]`` at SS is 1.8 ps larger (-145.4 ps), which
-leaves the lane inputs' worst setup unchanged. The clock to output of ``scan_out[4]`` is 2.0 ps
-later at SS and 0.9 ps at FF. The clock to output of ``lane_ready`` is earlier in B0, since the
-beat qualifier's gate no longer loads the ready net.
+B0's ``clk_core`` insertion delays are A0's to within 0.7 ps (the earliest sink at FF is at
+255.9 ps against 255.2 ps), and its ``clk_csr`` ones are 0.7 ps later at SS and 0.3 ps at FF. Its
+other model figures are within 1.4 ps of A0's, except at the lane ports. At SS the setup of
+``lane_valid`` is up to 2.0 ps larger and its hold up to 1.9 ps smaller, since the beat qualifier
+now meets the spare inverter. The lane inputs' worst setup stays at -143.3 ps at SS and is 0.8 ps
+larger at FF (-102.4 ps). The clock to output of ``lane_ready`` is earlier in B0, since the beat
+qualifier's gate no longer loads the ready net.
 
 .. list-table::
    :header-rows: 1
@@ -445,5 +448,5 @@ beat qualifier's gate no longer loads the ready net.
      - 561.6 to 597.2
      - 332.4 to 348.9
    * - B0
-     - 557.7 to 592.0
-     - 331.0 to 345.7
+     - 561.5 to 592.0
+     - 331.0 to 347.8
