@@ -213,7 +213,8 @@ Each reset has a synchronizer in its own domain (asynchronous assertion, release
 In test mode (``scan_mode`` = 1) the synchronizer output follows the reset pin, so the tester
 controls reset. The core reset then runs through a pipelined tree of three stages. ``lane_ready``
 and ``ready_prev`` take their reset from the first stage, the rest of the engine from the third.
-Datapath registers have no reset.
+Datapath registers have no reset, and neither have the map address and write data registers, so a
+map write that a core reset catches lands in its own word when the port performs it again.
 
 Scan is full scan with the kit's scan flop ``SDFHx*`` (output QN only). There are 15 chains in
 ``clk_core``, balanced within 5%, and one chain in ``clk_csr``. The synchronizer flops stay off
