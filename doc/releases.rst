@@ -6,8 +6,56 @@ B0, each from a clean checkout to GDS, sign-off and the hand-off views. No relea
 signed off, since the sign-off command's mutant check stopped in its simulator build in every
 release run. The notes of 1.0 to 1.2 blame a mutant on a wide register; that cause was wrong, and
 release 1.3 found and mended the real one, latches that the command's reader made of static
-functions (r25). Release 1.3 is the first release whose A0 and B0 are signed off. Every figure
-below names its run, and ``runs/runs.csv`` gives each run's commit and stage.
+functions (r25). Release 1.3 is the first release whose A0 and B0 are signed off. Release 1.4 mends
+three faults of the RTL, so A0 is laid out again and B0 cut again from it. Every figure below names
+its run, and ``runs/runs.csv`` gives each run's commit and stage.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 0171e54, for A0 and B0. It mends three faults of the RTL, each in both
+revisions (design review, Found after release 1.3): a flush never ended while ``WALK_INTERVAL`` was
+1 to 9, a map lookup outstanding at a clear lost its reply, and a map write caught by a core reset
+wrote map word 0:0 (r31). The bank's idle term leaves out walk steps, the lanes invalidate their
+kept map entries in the first cycle of a clear only, and ``MAP_ADDR``, ``MAP_WDATA_LO`` and
+``MAP_WDATA_HI`` are no longer reset, so a write now returns no data and a write other than of
+``MAP_WDATA_HI`` loads 0 into the held read data. The testbench has a test for each fault, each
+seen to fail on the RTL of 1.3, and a planted fault undoes each fix. The interface document states
+the rules that these paths follow and closes fourteen open or wrong points, and firmware writes
+``WALK_INTERVAL`` = 0 between passes, so that the arrays are idle then. Idle power is now held to
+its target at SS and at FF (r32).
+
+A0 was synthesized and laid out again with 1.3's flow. Its hold ECO stage gained one step: a clock
+tree buffer whose load is over the 60 ps clock-path limit moves towards its loads, which took the
+worst clock-pin slew from 62.67 to 57.27 ps (r31). B0 is cut again from the new A0 database. Its ECO
+script now finds the ``STATUS`` decode in whichever shape synthesis gives it, qualifies the bit 5
+read term by no write, and forms the read decode beside the flops it starts from, so that the map
+lookup's slowest path keeps its margin. It takes 15 spare cells (11 in 1.3). The pins, the clock
+insertion delays and the port figures of the views change with the new layout (integration notes),
+so a chip must take the 1.4 views of both revisions. ``runs/signoff.csv`` holds the figures of the
+new layouts (r33).
+
+These runs were made from fresh clones of 0171e54, each with the locked limits beside it, an empty
+``build/`` and an empty HOME, side by side on four jobs each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - Run
+     - Call
+     - Result
+   * - r34
+     - ``make signoff SIGNOFF_ARGS=--release`` (A0), then ``make views``
+     - not ended when this was written
+   * - r35
+     - ``make signoff-b0 SIGNOFF_ARGS=--release`` (B0), then ``make views-b0``
+     - not ended when this was written
+
+Release 1.4 is not signed off until these runs end with SIGNOFF PASS.
+
+To build release 1.4, check out 0171e54 and run ``make signoff`` or ``make signoff-b0`` and the
+views.
 
 Release 1.3
 -----------
@@ -295,7 +343,9 @@ RTL freeze
 
 The RTL was frozen at commit 446a01d with the die outline of 380.052 x 184.680 um (70,188 um2), the
 core 2.16 um inside it, and a starting utilization of 63.0% (cells and arrays over the core, at the
-floorplan). It changed once after that, at 30cca2e. The register port's request is also dropped by
-the core reset, because the four-state run of the final netlist found a power-up request reaching
-the core (r12, and the verification plan, Four-state simulation). B0 is a patch of that RTL under
+floorplan). It changed three times after that. At 30cca2e the register port's request is also
+dropped by the core reset, because the four-state run of the final netlist found a power-up request
+reaching the core (r12, and the verification plan, Four-state simulation). At ccc47a0 its functions
+became ``automatic`` (r25), with the same netlists. For release 1.4, commits db2901e and 6b931c8
+mend three faults (r31), and the layouts were built again. B0 is a patch of that RTL under
 the define ``SCRUB_B0`` (``eco/b0_rtl.patch``), which ``make rtl-b0`` applies to a copy.
