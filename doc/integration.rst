@@ -6,10 +6,11 @@ in two revisions. A0 is the routed block. B0 is a metal-only change of A0's rout
 controller's next stepping, and both are handed over. The chip sees the block through the views
 below, its pins on the north and west edges and its M9 supply straps.
 
-The figures in this document come from the A0 and B0 layouts of run r31 (commit a6ffa08, whose RTL
-and layout flow they are), read from their views, which ``make views`` and ``make views-b0`` wrote
-and checked in ``build/flow`` and ``build/b0``. Releases 1.0 to 1.3 were built from older layouts,
-and their figures are in those release commits' copies of this document.
+The figures in this document are those of release 1.4 (commit 0171e54). They come from the final A0
+and B0 layouts of run r31, read from their views, which ``make views`` and ``make views-b0`` wrote
+and checked in ``build/flow`` and ``build/b0``. The release runs r34 and r35 built the same final
+DEFs from fresh clones and passed the same view checks. Releases 1.0 to 1.3 were built from older
+layouts, and their figures are in those release commits' copies of this document.
 
 Views
 -----
@@ -289,7 +290,7 @@ The drops of the two levels add, so the static drop of the specification is shar
      - Measured
    * - Block, bump to cell
      - 3% of 0.63 V (18.9 mV)
-     - 1.20% VDD, 2.09% VSS (r18, arrays at their estimated power)
+     - 1.23% VDD, 2.16% VSS (r34, arrays at their estimated power)
    * - Chip, supply to bump
      - the chip's own budget, on top of the block's
      - not part of this block

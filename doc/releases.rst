@@ -47,12 +47,20 @@ These runs were made from fresh clones of 0171e54, each with the locked limits b
      - Result
    * - r34
      - ``make signoff SIGNOFF_ARGS=--release`` (A0), then ``make views``
-     - not ended when this was written
+     - SIGNOFF PASS, 30 passed. Faults 20 of 20, mutants 27 of 30 and 19 of 20, record 21 of 21.
+       Own checks 12 of 12, views passed.
    * - r35
      - ``make signoff-b0 SIGNOFF_ARGS=--release`` (B0), then ``make views-b0``
-     - not ended when this was written
+     - SIGNOFF PASS, 31 passed. Frozen 7 of 7, faults 23 of 23, mutants 27 of 30 and 19 of 20,
+       record 21 of 21. Own checks 11 of 11, the layers below M1 equal to A0's, views passed.
 
-Release 1.4 is not signed off until these runs end with SIGNOFF PASS.
+The lock check ran in every clone and passed. The checks that had nothing to judge were antenna
+(the kit has no antenna rules), rebuilt (no view is listed), levels (no hardened block) and, for
+A0, frozen. Both runs built the final DEFs of the working tree's r31 build. A first start of both
+runs was ended when the machine ran out of memory beside a CI run. ``make signoff`` and
+``make signoff-b0`` without the release bars were not run at this commit, nor was CI: the last
+local CI run passed 14 of 14 steps in 1,283 s on a clean clone of b261587, before the ECO stage
+gained its clock buffer step.
 
 To build release 1.4, check out 0171e54 and run ``make signoff`` or ``make signoff-b0`` and the
 views.

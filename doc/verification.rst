@@ -353,12 +353,16 @@ and 15 of 20, B0 26 of 30 and 16 of 20) were answered by the checks listed in th
 Each was seen to fail on a mutant or, for the idle check, on the planted fault
 ``bank_memory_always_on``.
 
-With them, A0 and B0 each catch 28 of 30 and 20 of 20 (r25, and again in the release runs r28 and
-r30). The two survivors, both in bank 6,
-change no port by the reasoning in r25 (a ``write_error`` that a two-cycle clear always discards,
-and a flush-in-flight term whose kind reads ``FLUSH`` only while the flush holds the bank busy), so
-no test was written for them, and the bars allow for them. The check runs in CI for both revisions
-and in every ``make signoff`` and ``make signoff-b0``.
+With them, A0 and B0 each caught 28 of 30 and 20 of 20 on the RTL of 1.3 (r25, r28, r30). On the
+RTL of 1.4 each catches 27 of 30 and 19 of 20 (r34, r35). Two survivors, both in bank 6, change no
+port by the reasoning in r25 (a ``write_error`` that a two-cycle clear always discards, and a
+flush-in-flight term whose kind reads ``FLUSH`` only while the flush holds the bank busy), so no
+test was written for them. Two came with the RTL of 1.4 and are misses of the bench, not yet
+answered by a test: ``WALK_INTERVAL`` loaded by every access survives because the bench reads the
+register back while the written data still stand on the pins, and the first-cycle invalidate held
+on in lane 1's context 1 survives because the clear test drives one context of lane 0. The bars
+allow for all four. The check runs in CI for both revisions and in every ``make signoff`` and
+``make signoff-b0``.
 
 Coverage
 --------

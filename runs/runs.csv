@@ -32,3 +32,5 @@ r30,2026-12-26,bddffe4,release 1.3: make signoff-b0 under the release bars from 
 r31,2026-12-26,4c71eaa,"three RTL faults mended, A0 laid out again, B0 cut again (working tree)",9.12,0,6.87,0,0,70188,"flow's extraction after the hold ECO; bench 16 of 16 A0 and B0, new tests failed on 16bb7f4; faults 20 of 20 and 23 of 23; B0 ECO 15 spare cells, proved equal to the B0 RTL; own slew check failed at 62.67 ps until the ECO stage moved one clock buffer (57.27 ps, skew 43.7 ps); 3,784 delay cells"
 r32,2026-12-26,7f9e973,idle power at SS and FF,,,,,,,"first A0 layout of r31: SS 9.83%, FF 5.09% of full load (limit 15%); both corners failed with the idle window replaced by the full one"
 r33,2026-12-27,4c71eaa,"sign-off record of the new layouts (--record, selected checks)",9.326,0,5.304,0,0,70188,"A0 and B0 side by side (B0 in a clone of 4614b8c with a copy of the build); 8 checks passed in each; B0 setup 11.827 ps"
+r34,2026-12-27,0171e54,release 1.4: make signoff of A0 under the release bars from a fresh clone with the locked limits beside it,9.326,0,5.304,0,0,70188,"SIGNOFF PASS, 30 passed (N/A: frozen, antenna, rebuilt, levels); mutants 27/30 19/20, faults 20 of 20, record 21 of 21; own checks 12 of 12; final DEF ebb5cc5b; make views passed; 7,603 s on four jobs"
+r35,2026-12-27,0171e54,release 1.4: make signoff-b0 under the release bars from a fresh clone with the locked limits beside it,11.827,0,5.304,0,0,70188,"SIGNOFF PASS, 31 passed (N/A: antenna, rebuilt, levels); frozen 7 of 7, mutants 27/30 19/20, faults 23 of 23, record 21 of 21; final DEFs ebb5cc5b and ec44f69a"
