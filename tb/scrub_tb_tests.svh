@@ -169,6 +169,8 @@
     csr_check(REG_WALK_INTERVAL);
     csr_write(REG_WALK_INTERVAL, 0);
     csr_write(REG_MAP_ADDR, 32'hFFFF_FFFF);
+    // A write elsewhere leaves WALK_INTERVAL as it was, read right after it
+    csr_check(REG_WALK_INTERVAL);
     csr_check(REG_MAP_ADDR);
     csr_write(REG_MAP_WDATA_LO | 12'h001, 32'h1234_5678);
     csr_write(REG_MAP_WDATA_HI | 12'h002, 32'h9ABC_DEF0);
