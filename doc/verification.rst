@@ -358,10 +358,11 @@ RTL of 1.4 each catches 27 of 30 and 19 of 20 (r34, r35). Two survivors, both in
 port by the reasoning in r25 (a ``write_error`` that a two-cycle clear always discards, and a
 flush-in-flight term whose kind reads ``FLUSH`` only while the flush holds the bank busy), so no
 test was written for them. Two came with the RTL of 1.4 and are misses of the bench, not yet
-answered by a test: ``WALK_INTERVAL`` loaded by every access survives because the bench reads the
-register back while the written data still stand on the pins, and the first-cycle invalidate held
-on in lane 1's context 1 survives because the clear test drives one context of lane 0. The bars
-allow for all four. The check runs in CI for both revisions and in every ``make signoff`` and
+answered by a test in those runs: ``WALK_INTERVAL`` loaded by every access survived because the
+bench read the register back only after writes of its own (the ``registers`` run now reads it right
+after a write of ``MAP_ADDR``, which failed on that mutant applied by hand), and the first-cycle
+invalidate held on in lane 1's context 1 survives because the clear test drives one context of
+lane 0. The bars allow for all four. The check runs in CI for both revisions and in every ``make signoff`` and
 ``make signoff-b0``.
 
 Coverage
