@@ -59,7 +59,8 @@ The lock check ran in every clone and passed. The checks that had nothing to jud
 A0, frozen. Both runs built the final DEFs of the working tree's r31 build. A first start of both
 runs was ended when the machine ran out of memory beside a CI run. ``make signoff`` and
 ``make signoff-b0`` without the release bars were not run at this commit. A CI run on a clean clone
-of 198f896, which adds only the records to 0171e54, passed 14 of 14 steps in 1,368 s.
+of 198f896, which adds only documents and run records to 0171e54, passed 14 of 14 steps in
+1,368 s.
 
 To build release 1.4, check out 0171e54 and run ``make signoff`` or ``make signoff-b0`` and the
 views.
